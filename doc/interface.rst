@@ -1,0 +1,494 @@
+..
+   --------------------------------------------------------------------------
+   interface.rst : ports, registers and routing rules of rce
+   --------------------------------------------------------------------------
+
+==========================================
+Route-Compute Engine: Interface Datasheet
+==========================================
+
+1. Overview
+===========
+
+The route-compute engine ``rce`` serves 16 ports of a 64-port dragonfly
+switch. Each ingress tile sends a 40-bit route request and receives a 16-bit
+response naming an output port and a virtual channel (VC). Port ``i`` of the
+engine is switch port ``engine_base*16+i`` and is served by pipe ``i/4``.
+Each of the four pipes completes one lookup per cycle.
+
+All timing in this document counts rising edges of ``clk``. Cycle ``k`` ends
+at edge ``Ek``. A transfer on a valid/ready interface happens in cycle ``k``
+when valid and ready are both 1 at ``Ek``. A register written at ``Ek`` shows
+its new value in cycle ``k+1``.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The top-level ports are listed in the following table.
+
+================  =====  =====  ====================================================
+Port              Dir    Width  Description
+================  =====  =====  ====================================================
+clk               in     1      Core clock, 1.042 GHz; the scan clock in scan shift
+rst_n             in     1      Reset, active low, asynchronous to ``clk``
+req_valid         in     16     Request valid, one bit per port
+req_data          in     640    Request word of port ``i`` at ``[40i+39:40i]``
+req_ready         out    16     Request ready, one bit per port
+rsp_valid         out    16     Response valid, one bit per port
+rsp_data          out    256    Response word of port ``i`` at ``[16i+15:16i]``
+xbar_status       in     512    Status byte of switch port ``j`` at ``[8j+7:8j]``
+cfg_in_valid      in     1      Configuration stream in, valid
+cfg_in_last       in     1      Last word of a packet
+cfg_in_data       in     32     Configuration word
+cfg_in_ready      out    1      Configuration stream in, ready
+cfg_out_valid     out    1      Configuration return stream, valid
+cfg_out_last      out    1      Last word of an answer
+cfg_out_data      out    32     Answer word
+cfg_out_ready     in     1      Configuration return stream, ready
+test_mode         in     1      1 in every test mode, 0 in functional operation
+scan_en           in     1      Scan shift enable
+scan_in           in     16     Scan chain inputs
+scan_out          out    16     Scan chain outputs
+================  =====  =====  ====================================================
+
+2.2 Request word
+----------------
+
+The request word has the fields below. Bit 31 is ignored.
+
+=======  ================  ===================================================
+Bits     Field             Meaning
+=======  ================  ===================================================
+8:0      ``dst_group``     Destination group
+13:9     ``dst_router``    Destination router within the group
+17:14    ``dst_endpoint``  Destination endpoint at that router
+20:18    ``tclass``        Traffic class, not used for routing
+21       ``ordered``       Ordered-delivery class (see section 8)
+23:22    ``cur_vc``        VC on which the packet arrived
+24       ``reroute``       Re-issue after the chosen exit died
+30:25    ``dead_port``     The exit that died, valid with ``reroute``
+39:32    ``tag``           Returned unchanged in the response
+=======  ================  ===================================================
+
+2.3 Response word
+-----------------
+
+The response word is ``{tag[7:0], vc[1:0], out_port[5:0]}``. When no exit is
+eligible, ``out_port`` is the requesting port's own switch port number and
+``vc`` is ``cur_vc``. No route uses that port, so the tile treats it as "no
+route", holds the packet and re-issues the request later.
+
+2.4 Status byte
+---------------
+
+The status byte of switch port ``j`` is
+``{credits[2:0], load[3:0], alive}``. The engine reduces it to an alive bit
+and a 4-bit cost:
+
+.. code-block:: text
+
+   cost = min(15, load + ((7 - credits) >> 1))
+
+3. Request and response timing
+==============================
+
+3.1 Handshake
+-------------
+
+``req_ready[i]`` is a registered output, forced low while the internal reset
+is asserted. Port ``i`` holds at most one accepted request that the intake has
+not yet granted. ``req_ready[i]`` is 1 in cycle ``k+1`` exactly when, after
+``Ek``, that holding register is empty, ``CTRL.enable`` is 1, the clearing
+sweep has finished and the internal reset is deasserted. A request granted in
+cycle ``g`` therefore lets the port accept again in cycle ``g+1``.
+
+Responses have no ready signal. ``rsp_valid[i]`` is high for one cycle per
+response. Responses of one port return in request order.
+
+3.2 Intake
+----------
+
+Each pipe grants at most one of its four ports per cycle. A port is
+requesting in cycle ``g`` when its holding register is full. The grant goes
+to the first requesting port at or after the pipe's round-robin pointer, in
+the order ``4p``, ``4p+1``, ``4p+2``, ``4p+3`` cyclically. After a grant to
+local port ``k`` (0 to 3) the pointer becomes ``(k+1) mod 4``. The pointer
+is 0 after reset. No port is granted in a cycle in which the pipe's tables
+are accessed by the configuration unit (section 5.4) or swept.
+
+3.3 Pipeline and latency
+------------------------
+
+A request granted in cycle ``g`` is answered with ``rsp_valid`` high in cycle
+``g+5``. Without contention a request accepted in cycle ``c`` is granted in
+cycle ``c+1`` and answered in cycle ``c+6``, a latency of six cycles.
+
+============  ============  ==========================================================
+Stage         Registered    Work
+============  ============  ==========================================================
+Port          ``Ec``        Request captured in the port's holding register
+Intake        ``Eg``        Round-robin grant, SRAM address, local-table index
+Table         ``Eg+1``      Route-table entry and local-table entry registered
+Gather        ``Eg+2``      Random candidates drawn, each candidate's status gathered
+Select        ``Eg+3``      Minimum score, VC, response word
+Return        ``Eg+4``      Response registered at the port, visible in cycle ``g+5``
+============  ============  ==========================================================
+
+3.4 Status age
+--------------
+
+The status on ``xbar_status`` in cycle ``s`` is captured at ``Es`` and copied
+into every pipe at ``Es+1``. A lookup granted in cycle ``g`` uses the status
+of cycle ``s = g`` for every candidate, random candidates included. The
+response to that lookup appears in cycle ``g+5``, so a response in cycle
+``r`` reflects the status on the pins in cycle ``r-5``. The status age at the
+select is the number of edges from capture to the select register,
+``(g+3) - s = 3``.
+
+4. Routing rules
+================
+
+4.1 Notation
+------------
+
+The rules below use these names for one lookup.
+
+================  =============================================================
+Name              Meaning
+================  =============================================================
+``own``           ``{engine_base, i}``, the requesting port's switch port
+``alive[j]``      Alive bit of switch port ``j`` from the status of cycle ``g``
+``cost[j]``       Cost of switch port ``j`` from the same status
+``global[j]``     Bit ``j`` of the GLOBAL_LO and GLOBAL_HI registers
+``excluded[j]``   ``j == own``, or ``reroute == 1`` and ``j == dead_port``
+``terminal_in``   ``((own - terminal_base) mod 64) < 16``
+``source``        ``terminal_in`` and ``cur_vc == 0``
+================  =============================================================
+
+4.2 Destination in this group
+-----------------------------
+
+When ``dst_group`` equals LOCATION.group, there is exactly one candidate.
+
+* If ``dst_router`` equals LOCATION.router, the candidate is the terminal
+  port ``(terminal_base + dst_endpoint) mod 64``.
+* Otherwise the candidate is the port of local-table entry ``dst_router``.
+  An entry with its valid bit clear gives no route.
+
+The candidate is eligible when ``alive`` is set and it is not ``excluded``.
+The response VC is chosen from ``cur_vc`` to 3 by the pipe's rotating VC
+pointer ``vp`` (2 bits, 0 after reset):
+
+.. code-block:: text
+
+   vc = cur_vc + (vp mod (4 - cur_vc))
+
+The pointer advances by one (mod 4) after every lookup of this kind that
+finds its candidate eligible, and only then. Each pipe has its own pointer,
+used in the order in which that pipe grants its lookups.
+
+4.3 Destination in another group
+--------------------------------
+
+When ``dst_group`` differs from LOCATION.group, the candidates come from the
+route-table entry of ``dst_group`` and from the random draw. An entry whose
+valid bit is clear, or whose parity is wrong, gives no route. A parity error
+also sets STATUS.parity_error.
+
+The candidates occupy slots in this order.
+
+=====================  ======================  ==========================================
+Slots                  Kind                    Port and hop count
+=====================  ======================  ==========================================
+0 to 3                 Minimal                 Entry exits 0 to 3
+4 and 5                Non-minimal, table      Entry exits 4 and 5
+6 to ``3+N``           Non-minimal, random     Random draw ``k = slot-6``, ROUTING.random_hops
+=====================  ======================  ==========================================
+
+``N`` is the parameter ``NONMIN_CANDIDATES`` (2 to 6, 4 in this build), so a
+lookup has ``4+N`` slots and ``N-2`` random draws.
+
+A table slot (0 to 5) is usable when its hop count is not 0, its table alive
+bit is set, ``alive[port]`` is set, the port is not ``excluded``, and its VC
+window is not empty. The window is empty only for a global port when
+``cur_vc`` is 3. A random slot is usable when its draw found a port,
+ROUTING.random_hops is not 0 and ``cur_vc`` is at most 2.
+
+Minimal slots are eligible when usable. Non-minimal slots are eligible when
+usable and non-minimal routing is on:
+
+.. code-block:: text
+
+   any_minimal = some minimal slot is eligible
+   nonmin_on   = source or (not any_minimal and cur_vc <= 1)
+
+When ``source`` holds, non-minimal paths are weighed against minimal ones by
+load. Otherwise they serve only as a detour when no minimal exit is eligible.
+
+4.4 Score and choice
+--------------------
+
+Each eligible slot has a score:
+
+.. code-block:: text
+
+   score = (cost[port] + 1) * hops                  slots 0 to 3
+   score = (cost[port] + 1) * hops + nonmin_bias    slots 4 and up
+
+The lowest score wins. A tie goes to the lowest slot number, so a minimal
+candidate wins a tie against a non-minimal one. With no eligible slot the
+response is the no-route answer of section 2.3.
+
+The response VC is ``cur_vc + 1`` when the chosen port is global and
+``cur_vc`` otherwise. A route therefore changes VC only at a group change and
+uses VC 0 to 3: one non-minimal global hop, one minimal global hop and one
+detour.
+
+4.5 Random draw
+---------------
+
+Each pipe has a 32-bit Galois LFSR. The lookup granted in cycle ``g`` uses the
+LFSR value ``L`` that the pipe holds for its next lookup, and the LFSR then
+steps once. It steps once for every granted lookup, whatever the request.
+
+.. code-block:: text
+
+   step(L) = (L >> 1) ^ (L[0] ? 32'h8020_0003 : 0)
+
+Draw ``k`` (0 to ``N-3``) starts at port ``s = L[6k+5:6k]`` and takes the
+first port ``q`` in the order ``s, s+1, ..., s+63`` (mod 64) for which
+``global[q]`` and ``alive[q]`` are set and ``q`` is not ``excluded``. If no
+port qualifies, the draw finds none. The status used is the lookup's own
+(section 3.4).
+
+After reset, and whenever SEED is written, pipe ``p`` loads its LFSR with
+SEED rotated left by ``8p`` bits. An all-zero value stays zero, so every
+draw then starts at port 0.
+
+5. Configuration
+================
+
+5.1 Streams
+-----------
+
+Configuration packets arrive on the ``cfg_in`` stream, one 32-bit word per
+transfer, with ``cfg_in_last`` set on the last word of each packet. Every
+packet is answered by exactly one packet on the ``cfg_out`` stream, with
+``cfg_out_last`` on its last word. Packets are handled one at a time. The
+decoder accepts the header of the next packet only after the previous answer
+has been sent completely, and ``cfg_in_ready`` is low in between.
+``cfg_out_valid`` stays high and the answer word stays unchanged until
+``cfg_out_ready`` takes it.
+
+5.2 Packets
+-----------
+
+The header word of a request packet has these fields.
+
+=======  ================================================================
+Bits     Field
+=======  ================================================================
+31:28    Opcode
+27:26    Pipe, which copy a table read returns
+25:16    Ignored
+15:0     Address: register address, group (0 to 511) or router (0 to 31)
+=======  ================================================================
+
+The opcodes and their lengths are listed below. Table writes go to all four
+pipes' copies in the same cycle.
+
+========  ===============  =======  ============================================================
+Opcode    Name             Words    Data words
+========  ===============  =======  ============================================================
+1         ``REG_WRITE``    2        Register value
+2         ``REG_READ``     1        None
+3         ``ROUTE_WRITE``  3        Entry bits 31:0, then entry bits 63:32
+4         ``ROUTE_READ``   1        None
+5         ``LOCAL_WRITE``  2        ``{valid, port[5:0]}`` in bits 6:0, bits 31:7 ignored
+6         ``LOCAL_READ``   1        None
+========  ===============  =======  ============================================================
+
+5.3 Answers and errors
+----------------------
+
+An answer starts with a header word. A successful read follows it with its
+data words: one for ``REG_READ`` and ``LOCAL_READ`` (local entry in bits 6:0,
+bits 31:7 zero), two for ``ROUTE_READ`` (bits 31:0, then 63:32). Every other
+answer is the header alone.
+
+=======  ===============================================
+Bits     Field of the answer header
+=======  ===============================================
+31:28    Opcode of the request
+27:26    Pipe field of the request
+25:20    Zero
+19:16    Result code
+15:0     Address field of the request
+=======  ===============================================
+
+The result codes are checked in the order of the table. A packet with any
+error writes nothing.
+
+=====  ===============  ==========================================================================
+Code   Name             Cause
+=====  ===============  ==========================================================================
+0      ``OK``           The packet was carried out
+1      ``BAD_OPCODE``   Opcode 0 or 7 to 15
+2      ``BAD_LENGTH``   ``cfg_in_last`` came before the opcode's last word, or not on it
+3      ``BAD_ADDRESS``  Register address not in the map, a write to ID, group above 511, router above 31
+=====  ===============  ==========================================================================
+
+A packet with a bad opcode, or whose expected last word arrives without
+``cfg_in_last``, is discarded word by word up to and including the next word
+with ``cfg_in_last`` set, and then answered. A packet whose last flag comes
+early is answered after that word. After a reset the first word accepted is
+taken as a header, so the stream is in step again after the next word that
+carries ``cfg_in_last``.
+
+5.4 Table access timing
+-----------------------
+
+Let the last word of a table packet be accepted in cycle ``t``. The tables
+are read or written in a single cycle ``a`` with ``t+1 <= a <= t+8``, and no
+port of any pipe is granted in cycle ``a``. A lookup granted before ``a``
+sees the old entry and one granted after ``a`` sees the new one. Seen from
+the ports, a response in cycle ``t+5`` or earlier reflects the old entry, a
+response in cycle ``t+14`` or later reflects the new entry, and a response in
+between may reflect either. The answer's header is sent after cycle ``a``.
+
+5.5 Register writes
+-------------------
+
+A register write whose data word is accepted in cycle ``t`` takes effect in
+one cycle between ``t+1`` and ``t+8``. Responses in cycle ``t+5`` or earlier
+use the old value, and responses in cycle ``t+14`` or later the new value.
+The order is free for responses in between, which may reflect any mix of old
+and new register fields. When CTRL.enable is cleared, ``req_ready`` falls
+within the same bounds, and every request already accepted is still
+answered.
+
+5.6 Register map
+----------------
+
+All registers are 32 bits. Bits not listed read as 0 and ignore writes.
+
+=======  ==========  ======  ===============  ===========================================================
+Addr     Name        Access  Reset            Fields
+=======  ==========  ======  ===============  ===========================================================
+0x00     CTRL        RW      0                [0] enable: routing on, ports may accept requests
+0x01     STATUS      RO/W1C  0                [0] sweep_done (RO), [1] parity_error (write 1 to clear)
+0x02     ENGINE      RW      0                [1:0] engine_base
+0x03     LOCATION    RW      0                [8:0] group, [20:16] router
+0x04     TERMINAL    RW      0                [5:0] terminal_base, first terminal port of this router
+0x05     GLOBAL_LO   RW      0                [31:0] global ports 31 to 0
+0x06     GLOBAL_HI   RW      0                [31:0] global ports 63 to 32
+0x07     ROUTING     RW      0                [5:0] nonmin_bias, [9:8] random_hops
+0x08     SEED        RW      0x0000_0001      [31:0] LFSR seed; a write reloads every pipe's LFSR
+0x0F     ID          RO      0x5243_0100      Engine identity and revision
+=======  ==========  ======  ===============  ===========================================================
+
+A parity error in the same cycle as a write that clears STATUS.parity_error
+leaves the flag set.
+
+5.7 Table formats
+-----------------
+
+A route-table entry is 64 bits. Exit ``k`` (0 to 5) occupies bits
+``[9k+8:9k]`` as ``{hops[1:0], alive, port[5:0]}``. Exits 0 to 3 are the
+minimal exits, 4 and 5 the preferred non-minimal exits.
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+53:0     Exits 0 to 5
+54       Valid
+62:55    Reserved, stored and returned, covered by parity
+63       Parity, chosen so that the 64 bits have even parity
+=======  ==============================================================
+
+A local-table entry is ``{valid, port[5:0]}``. Group ``g`` is held at
+address ``g[7:0]`` of SRAM bank ``g[8]`` in every pipe.
+
+6. Reset, sweep and test inputs
+===============================
+
+6.1 Reset
+---------
+
+``rst_n`` passes a two-flop synchronizer. The internal reset is asserted from
+the second rising edge after ``rst_n`` falls until the second rising edge
+after it rises. The clock must run during reset. While the internal reset is
+asserted, ``req_ready``, ``cfg_in_ready``, ``rsp_valid`` and
+``cfg_out_valid`` are 0. A reset drops every request in flight and every
+configuration packet in progress without an answer. Registers return to
+their reset values, both pointers of every pipe return to 0, the LFSRs reload
+from the SEED reset value and every local-table entry becomes invalid. The
+ingress tiles and the management tile are reset with the engine.
+
+6.2 Clearing sweep
+------------------
+
+After each reset the configuration unit writes zero to every address of all
+eight SRAMs, one address of both banks of every pipe per cycle, which takes
+256 cycles. An all-zero entry has its valid bit clear and correct parity.
+``cfg_in_ready`` and every ``req_ready`` stay low until the sweep has ended,
+STATUS.sweep_done is then set, and ``cfg_in_ready`` rises within 8 cycles.
+``req_ready`` rises only after CTRL.enable has been written to 1.
+
+6.3 Test inputs
+---------------
+
+While ``test_mode`` is 1 the SRAM enables are held off, so scan shift cannot
+write the tables. ``test_mode`` and ``scan_en`` must be 0 in functional
+operation. The scan chains are inserted in the layout. In the RTL
+``scan_out`` is 0.
+
+7. Ordering where requests meet
+===============================
+
+The outcomes of requests that meet on one resource are summarized below.
+
+===================================================  ==============================================================
+Case                                                 Outcome
+===================================================  ==============================================================
+Ports of one pipe requesting in one cycle            Round-robin order of section 3.2
+Ports of different pipes                             Independent, one lookup per pipe per cycle
+Lookups of one pipe and the LFSR and VC pointer      Used in grant order, one step per lookup (sections 4.2, 4.5)
+Table write and a lookup of the same entry           Old or new entry by the window of section 5.4
+Table read and a lookup                              The lookup is not disturbed, the read returns the stored entry
+Register write during traffic                        Window of section 5.5, free inside it
+Two configuration packets                            Strictly in order, one answer each, in order
+Parity error and a clear of the flag in one cycle    The flag stays set
+Reset in mid-traffic                                 Requests in flight dropped without a response
+Reset in mid-packet                                  Packet dropped without an answer, stream resynchronized at last
+Clearing sweep                                       No request or packet is accepted until it ends
+===================================================  ==============================================================
+
+8. Final drop: ordered delivery
+===============================
+
+The base revision ignores the ``ordered`` bit. The final drop changes the
+select stage for requests with ``ordered`` set, as follows, and reports ID
+0x5243_0101.
+
+* In another group, only the minimal slots 0 to 3 are weighed, and
+  non-minimal routing is on only as a detour (``not any_minimal and cur_vc <=
+  1``), never by load. The minimal exit is chosen by a hash, not by score:
+
+  .. code-block:: text
+
+     h = (dst_group[1:0] ^ dst_group[3:2] ^ dst_group[5:4] ^ dst_group[7:6]
+          ^ {1'b0, dst_group[8]} ^ dst_router[1:0] ^ dst_router[3:2]
+          ^ {1'b0, dst_router[4]} ^ dst_endpoint[1:0] ^ dst_endpoint[3:2]
+          ^ i[1:0] ^ i[3:2])
+
+  Slot ``h`` is taken if it is eligible, else the first eligible slot of
+  ``h+1``, ``h+2``, ``h+3`` (mod 4). A flow therefore leaves its exit only
+  when that exit is no longer eligible, and returns to it once it is
+  eligible again.
+
+* In the destination group, the response VC is ``cur_vc``, and the rotating
+  VC pointer does not advance.
