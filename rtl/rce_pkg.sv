@@ -31,6 +31,7 @@ package rce_pkg;
   localparam int STATUS_RAW_BITS   = 8;
   localparam int STATUS_BITS       = 5;
   localparam int STATUS_BUS_BITS   = SWITCH_PORTS * STATUS_BITS;
+  localparam int STATUS_PINS       = SWITCH_PORTS * STATUS_RAW_BITS;
 
   // Route table entry
   localparam int EXIT_BITS         = 9;
@@ -47,6 +48,12 @@ package rce_pkg;
   localparam int ROUTERS           = 32;
   localparam int LOCAL_BITS        = 7;
   localparam int LOCAL_VALID       = 6;
+
+  // Lookup pipe
+  localparam int PORT_BITS         = 6;
+  localparam int COST_BITS         = 4;
+  localparam int STATUS_ALIVE      = 4;
+  localparam int SCORE_BITS        = 7;
 
   // Configuration opcodes
   localparam logic [3:0] OP_REG_WRITE   = 4'h1;
