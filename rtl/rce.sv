@@ -4,7 +4,7 @@
 module rce
   import rce_pkg::*;
 #(
-  parameter int NONMIN_CANDIDATES = 4
+  parameter int NONMIN_CANDIDATES = BUILD_NONMIN_CANDIDATES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -27,6 +27,10 @@ package rce_pkg;
   localparam int PIPES             = 4;
   localparam int PORTS_PER_PIPE    = 4;
 
+  // Non-minimal candidates per lookup in this build (2 to 6). Six comes
+  // nearest the planned cell count.
+  localparam int BUILD_NONMIN_CANDIDATES = 6;
+
   // Status: raw byte at the pins, reduced element on the broadcast
   localparam int STATUS_RAW_BITS   = 8;
   localparam int STATUS_BITS       = 5;
