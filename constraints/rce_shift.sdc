@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# rce_shift.sdc : scan shift mode constraints (ps, fF)
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock scan_clk
+# =============================================================================
+
+# The tester's 125 MHz shift clock reaches the block on the clk pin.
+create_clock -name scan_clk -period 8000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# Test mode and shift are held on for the whole of the shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load -pin_load 5 [all_outputs]
+
+# =============================================================================
+# On-chip variation
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM has a typical view only, so its delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# =============================================================================
+# Interfaces, against the mean clock arrival at the registers
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Scan chains, with half of each shift period outside the block
+set scan_inputs      [get_ports {scan_in[*]}]
+set scan_outputs     [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 4000 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
+
+# Requests and responses keep their functional budgets.
+set request_inputs   [get_ports {req_valid[*] req_data[*]}]
+set request_outputs  [get_ports {req_ready[*] rsp_valid[*] rsp_data[*]}]
+set_input_delay  {*}$outside -max 385 $request_inputs
+set_input_delay  {*}$outside -min 0   $request_inputs
+set_output_delay {*}$outside -max 385 $request_outputs
+set_output_delay {*}$outside -min 0   $request_outputs
+
+# Crossbar status
+set status_inputs    [get_ports {xbar_status[*]}]
+set_input_delay  {*}$outside -max 480 $status_inputs
+set_input_delay  {*}$outside -min 0   $status_inputs
+
+# Configuration streams
+set config_inputs    [get_ports {cfg_in_valid cfg_in_last cfg_in_data[*] cfg_out_ready}]
+set config_outputs   [get_ports {cfg_in_ready cfg_out_valid cfg_out_last cfg_out_data[*]}]
+set_input_delay  {*}$outside -max 430 $config_inputs
+set_input_delay  {*}$outside -min 0   $config_inputs
+set_output_delay {*}$outside -max 430 $config_outputs
+set_output_delay {*}$outside -min 0   $config_outputs
+
+# =============================================================================
+# Exceptions
+# =============================================================================
+
+# rst_n is asynchronous and feeds only the two-flop synchronizer. Its wire to
+# the first stage is bounded to one functional period, and it has no hold
+# relation.
+set_max_delay 959.6 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
