@@ -208,7 +208,7 @@ Slots                  Kind                    Port and hop count
 6 to ``3+N``           Non-minimal, random     Random draw ``k = slot-6``, ROUTING.random_hops
 =====================  ======================  ==========================================
 
-``N`` is the parameter ``NONMIN_CANDIDATES`` (2 to 6, 4 in this build), so a
+``N`` is the parameter ``NONMIN_CANDIDATES`` (2 to 6, 6 in this build), so a
 lookup has ``4+N`` slots and ``N-2`` random draws.
 
 A table slot (0 to 5) is usable when its hop count is not 0, its table alive
@@ -363,7 +363,7 @@ between may reflect either. The answer's header is sent after cycle ``a``.
 -------------------
 
 A register write whose data word is accepted in cycle ``t`` takes effect in
-one cycle between ``t+1`` and ``t+8``. Responses in cycle ``t+5`` or earlier
+one cycle between ``t+4`` and ``t+8``. Responses in cycle ``t+5`` or earlier
 use the old value, and responses in cycle ``t+14`` or later the new value.
 The order is free for responses in between, which may reflect any mix of old
 and new register fields. When CTRL.enable is cleared, ``req_ready`` falls
