@@ -49,9 +49,12 @@
       "+test=config +seed=4",
       "+test=reset +seed=5",
       "+test=routing +seed=6",
-      "+test=tables +seed=7",
+      "+test=tables +seed=7 +verilator+rand+reset+1",
       "+test=random +seed=8",
-      "+test=mix +seed=9"
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=mix +seed=11",
+      "+test=mix +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -165,7 +165,7 @@ package rce_model;
   function automatic int draw_port(bit [5:0] start, bit [63:0] qualify);
     for (int step = 0; step < SWITCH_PORTS; step++) begin
       bit [5:0] port;
-      port = start + 6'(step);
+      port = 6'((int'(start) + step) % SWITCH_PORTS);
       if (qualify[port])
         return port;
     end
@@ -224,7 +224,7 @@ package rce_model;
     excluded[own] = 1'b1;
     if (request.reroute)
       excluded[request.dead_port] = 1'b1;
-    source  = (6'(own - settings.terminal_base) < 6'd16) && (request.cur_vc == 2'd0);
+    source  = (((int'(own) - int'(settings.terminal_base)) & 63) < 16) && (request.cur_vc == 2'd0);
     ordered = ordered_rules && request.ordered;
 
     outcome.out_port     = own;
@@ -241,7 +241,7 @@ package rce_model;
       bit       valid;
       outcome.local_group = 1'b1;
       if (request.dst_router == settings.router) begin
-        candidate = settings.terminal_base + 6'(request.dst_endpoint);
+        candidate = 6'((int'(settings.terminal_base) + int'(request.dst_endpoint)) % SWITCH_PORTS);
         valid     = 1'b1;
       end else begin
         candidate = local_entry[5:0];
@@ -252,7 +252,7 @@ package rce_model;
         outcome.out_port = candidate;
         outcome.slot     = 0;
         if (!ordered) begin
-          outcome.vc         = request.cur_vc + 2'(vp % (3'd4 - 3'(request.cur_vc)));
+          outcome.vc         = 2'(int'(request.cur_vc) + int'(vp) % (4 - int'(request.cur_vc)));
           outcome.vp_advance = 1'b1;
         end
       end
@@ -299,18 +299,18 @@ package rce_model;
     best       = -1;
     best_score = 0;
     if (ordered && any_minimal) begin
-      bit [1:0] h;
+      int h;
       h = ordered_hash(request, index);
       for (int step = 0; step < MINIMAL_EXITS && best < 0; step++)
-        if (eligible[2'(h + 2'(step))])
-          best = 2'(h + 2'(step));
+        if (eligible[(h + step) % MINIMAL_EXITS])
+          best = (h + step) % MINIMAL_EXITS;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
         if (!eligible[k])
           continue;
-        score = (status.cost[port[k]] + 1) * hops[k];
+        score = (int'(status.cost[port[k]]) + 1) * int'(hops[k]);
         if (k >= MINIMAL_EXITS)
-          score += settings.nonmin_bias;
+          score += int'(settings.nonmin_bias);
         if (best < 0 || score < best_score) begin
           best       = k;
           best_score = score;

@@ -14,8 +14,8 @@ module rce_tb;
   // Pins
   // ===========================================================================
 
-  logic         clk;
-  logic         rst_n;
+  logic         clk   = 1'b0;
+  logic         rst_n = 1'b0;
   logic [15:0]  req_valid;
   logic [639:0] req_data;
   wire  [15:0]  req_ready;
@@ -78,7 +78,6 @@ module rce_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9596;
-    clk = 1'b0;
     forever begin
       #(period_ns / 2.0) clk = 1'b1;
       #(period_ns / 2.0) clk = 1'b0;
@@ -1493,6 +1492,31 @@ module rce_tb;
       expect_route("zero seed, ports 0 and 1 dead", n, request_word(group, 0, 0, 0), own_port(n) == 2 ? 3 : 2, -1);
     status_all(1'b1, 0, 7);
 
+    // Every draw of every pipe wins: all ports global and alive with a new
+    // cost each cycle, and only random candidates in the entry
+    reg_write(REG_ROUTING, 32'h0000_0100);
+    wait_config();
+    quiet_seed_write(rng.next());
+    for (int p = 0; p < PIPES; p++)
+      for (int k = EXITS; k < SLOTS; k++)
+        sb.slot_wins[p][k] = 0;
+    repeat (500) begin
+      for (int i = 0; i < ENGINE_PORTS; i++)
+        if (tile_queue[i].size() < 2)
+          tile_queue[i].push_back(request_word(group, rng.below(32), rng.below(16), rng.below(2)));
+      for (int j = 0; j < SWITCH_PORTS; j++)
+        set_status(j, 1'b1, rng.below(16), rng.below(8));
+      @(tick);
+    end
+    wait_quiet();
+    status_all(1'b1, 0, 7);
+    for (int p = 0; p < PIPES; p++)
+      for (int k = EXITS; k < SLOTS; k++) begin
+        cases++;
+        if (sb.slot_wins[p][k] < 10)
+          sb.fail($sformatf("random draw %0d of pipe %0d won only %0d lookups", k - EXITS, p, sb.slot_wins[p][k]));
+      end
+
     // Mixed traffic over random global ports
     global_ports = {rng.next(), rng.next()} & {rng.next(), rng.next()};
     nonmin_bias  = rng.below(8);
@@ -1500,7 +1524,7 @@ module rce_tb;
     write_assignment();
     wait_config();
     quiet_seed_write(rng.next());
-    line_rate(700, 8, 25);
+    line_rate(1200, 8, 25);
     wait_quiet();
   endtask
 
@@ -1522,7 +1546,7 @@ module rce_tb;
     standard_setup(32);
     status_all(1'b1, 2, 5);
 
-    for (int n = 0; n < 3200; n++) begin
+    for (int n = 0; n < 6000; n++) begin
       for (int i = 0; i < ENGINE_PORTS; i++)
         if (rng.percent(22) && tile_queue[i].size() < 3)
           tile_queue[i].push_back(random_request());
@@ -1551,11 +1575,11 @@ module rce_tb;
       end
       if (rng.percent(1) && manager_queue.size() == 0)
         reg_write(REG_CTRL, rng.percent(70));
-      if (n == 1600) begin
+      if (n == 2500) begin
         wait_pipes_idle();
         quiet_seed_write(rng.next());
       end
-      if (n == 2200) begin
+      if (n == 4000) begin
         apply_reset(2 + rng.below(4));
         standard_setup(32);
       end

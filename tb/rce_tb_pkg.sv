@@ -153,6 +153,7 @@ package rce_tb_pkg;
     int            unchecked_routes;
     int            max_latency;
     int            table_gaps;
+    int            slot_wins [PIPES][SLOTS];
     response_log_t response_log [LOG_SIZE];
     int            log_count;
 
@@ -306,6 +307,8 @@ package rce_tb_pkg;
       if (record.cfg_in_ready) begin
         if (elapsed <= SWEEP_CYCLES)
           fail($sformatf("cfg_in_ready high in cycle %0d of the clearing sweep", elapsed));
+        else
+          $display("INFO cfg_in_ready rose in cycle %0d after reset", elapsed);
         sweep_from = -1;
         sweeps_checked++;
       end else if (elapsed > SWEEP_CYCLES + READY_AFTER) begin
@@ -823,6 +826,7 @@ package rce_tb_pkg;
       int        hits;
       int        hit_value;
       int        hit_pointer;
+      int        hit_slot;
       bit        parity_all;
       bit        parity_any;
       bit [3:0]  mask;
@@ -865,6 +869,7 @@ package rce_tb_pkg;
             hits++;
             hit_value   = j;
             hit_pointer = v;
+            hit_slot    = outcome.slot;
             mask[(v + (outcome.vp_advance ? 1 : 0)) % 4] = 1'b1;
             parity_all &= outcome.parity_error;
             parity_any |= outcome.parity_error;
@@ -901,6 +906,8 @@ package rce_tb_pkg;
         return;
       end
       checked_routes++;
+      if (hits == 1 && hit_slot >= 0 && !is_local)
+        slot_wins[pipe][hit_slot]++;
       if (parity_any)
         record_parity(g, parity_all);
 
