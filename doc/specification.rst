@@ -163,16 +163,20 @@ registers at the north edge and the capture registers at the south edge
 see the same insertion delay. The SRAM clock pins hang on the register tree,
 not on a separate macro tree, so that the SRAMs and the registers that feed
 and take their data are clocked together. Clock gates sit in front of the
-port holding registers, the configuration registers and the local tables.
-The synchronized reset opens every gate, so that gated registers see their
-reset. The test enable of every gate is ``scan_en``.
+port holding registers, the configuration registers, every local-table
+entry and the pipes' stage registers, which load only with a valid lookup.
+The synchronized reset opens every gate in front of a register that has a
+reset, so that gated registers see it. The test enable of every gate is
+``scan_en``.
 
 3.4 Reset
 ---------
 
-``rst_n`` is asynchronous and passes a two-flop synchronizer. Every register
-has a synchronous reset, because ASAP7 has no scan flip-flop with an
-asynchronous reset. Each ready output is its register ANDed with the
+``rst_n`` is asynchronous and passes a two-flop synchronizer. Resets are
+synchronous, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Every control and state register has one. Datapath registers that load with
+every valid lookup, and the status capture and copy registers that load
+every cycle, have none, and are never read before a valid bit says so. Each ready output is its register ANDed with the
 inverted internal reset. Section 6 of the Interface Datasheet gives the
 behaviour seen at the ports.
 

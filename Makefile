@@ -1,0 +1,129 @@
+# -----------------------------------------------------------------------------
+# Makefile : rce synthesis, layout, checks and CI
+# -----------------------------------------------------------------------------
+
+BUILD       ?= build/rce
+NUM_CORES   ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+
+export FLOW_HOME
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_FILES   = flow/config.mk $(wildcard flow/*.tcl) constraints/rce_func.sdc constraints/rce_layout.sdc
+
+.PHONY: all function synth floorplan place cts route final check-floorplan check-floorplan-fails \
+        check-placed check-placed-fails early picture timing ci FORCE
+
+all: place
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage's inputs.sha is rewritten only when the content of its inputs or
+# its settings change, so make redoes a stage for content, not for dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) constraints/rce_func.sdc tools/synth.tcl,)
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rce.v FORCE
+	$(call content_stamp,$(BUILD)/synth/rce.v $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/rce.odb FORCE
+	$(call content_stamp,$(BUILD)/floorplan/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_place.tcl scripts/congestion_grid.tcl,threads $(NUM_CORES))
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/rce.odb FORCE
+	$(call content_stamp,$(BUILD)/place/rce.odb $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/rce.odb FORCE
+	$(call content_stamp,$(BUILD)/cts/rce.odb $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/rce.odb FORCE
+	$(call content_stamp,$(BUILD)/route/rce.odb $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+
+include tools/flow.mk
+include tools/reset_x.mk
+include eco/final_drop.mk
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+synth: $(BUILD)/synth/rce.v
+floorplan: $(BUILD)/floorplan/rce.odb
+place: $(BUILD)/place/rce.odb
+cts: $(BUILD)/cts/rce.odb
+route: $(BUILD)/route/rce.odb
+final: $(BUILD)/final/rce.odb
+
+# =============================================================================
+# Checks of the placed design
+# =============================================================================
+
+PLACED_DEF   = $(BUILD)/place/rce.def
+FLOORPLAN    = FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place/rce.odb
+	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/place/check_floorplan.log; exit $$status
+
+# The check must fail on the placed DEF with one SRAM turned back to R0.
+check-floorplan-fails: $(BUILD)/place/rce.odb
+	sed -f tests/cases/check_floorplan/flipped_sram.sed $(PLACED_DEF) > $(BUILD)/place/flipped_sram.def
+	cmp -s $(PLACED_DEF) $(BUILD)/place/flipped_sram.def && { echo "flipped_sram.sed changed nothing"; exit 1; } || true
+	if PLACED_DEF=$(BUILD)/place/flipped_sram.def $(FLOORPLAN) > $(BUILD)/place/flipped_sram.log 2>&1; then \
+	  echo "check_floorplan passed a flipped SRAM"; exit 1; fi
+	grep 'FAIL: u_pipe1.u_route_table.u_bank0.u_ram orientation R0' $(BUILD)/place/flipped_sram.log
+
+check-placed: $(BUILD)/place/rce.odb
+	PLACED_DEF=$(PLACED_DEF) SDC=constraints/rce_func.sdc $(OPENROAD) -exit -no_init scripts/check_placed.tcl \
+	  > $(BUILD)/place/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_placed)' $(BUILD)/place/check_placed.log; exit $$status
+
+# The check must fail on each case: a misspelt port and a missing budget in
+# the SDC, and two SRAMs overlapping or cells cut off VDD in the DEF.
+PLACED_CASES = unmatched_port:sdc:cfg_in_vaild \
+               missing_output_delay:sdc:unconstrained.endpoint.rsp_ \
+               overlapping_sram:def:overlaps \
+               floating_supply:def:VDD.*is.not.on.a.POWER.net
+
+check-placed-fails: $(BUILD)/place/rce.odb
+	@mkdir -p $(BUILD)/place/cases
+	@for entry in $(PLACED_CASES); do \
+	  IFS=: read name kind expected <<< "$$entry"; \
+	  sdc=constraints/rce_func.sdc; def=$(PLACED_DEF); \
+	  if [ $$kind = sdc ]; then sdc=$(BUILD)/place/cases/$$name.sdc; sed -f tests/cases/check_placed/$$name.sed constraints/rce_func.sdc > $$sdc; \
+	  else def=$(BUILD)/place/cases/$$name.def; sed -f tests/cases/check_placed/$$name.sed $(PLACED_DEF) > $$def; fi; \
+	  if PLACED_DEF=$$def SDC=$$sdc $(OPENROAD) -exit -no_init scripts/check_placed.tcl > $(BUILD)/place/cases/$$name.log 2>&1; then \
+	    echo "check_placed passed the case $$name"; exit 1; fi; \
+	  grep -m1 -E "^FAIL: .*$$expected" $(BUILD)/place/cases/$$name.log || { echo "case $$name failed for another reason"; exit 1; }; \
+	done
+
+early: $(BUILD)/place/rce.odb
+	$(SIGNOFF) run signoff/rce.toml --early $(PLACED_DEF) --out $(BUILD)/early -j $(NUM_CORES)
+
+picture: $(BUILD)/place/rce.odb
+	PLACED_DEF=$(PLACED_DEF) IMAGE=runs/rce_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/layout_image.tcl
+
+# =============================================================================
+# CI
+# =============================================================================
+
+# The bench, coverage and mutants need only the sources, so they run first.
+function:
+	$(SIGNOFF) run signoff/rce.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff-function -j $(NUM_CORES)
+
+ci: function reset-x reset-x-fails place check-placed check-placed-fails \
+    check-floorplan check-floorplan-fails equivalence early

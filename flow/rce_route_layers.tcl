@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# rce_route_layers.tcl : routing layers and global-route capacity
+# -----------------------------------------------------------------------------
+
+# Read at the floorplan, again before global routing and by the placement
+# reports, so that every global route of the block sees the same capacity.
+set_global_routing_layer_adjustment M2-M7 0.20
+set_routing_layers -signal M2-M7 -clock M4-M7
