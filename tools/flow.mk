@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# flow.mk : synthesis, layout and equivalence tool rules
+# -----------------------------------------------------------------------------
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+EQCHECK      ?= eqcheck
+
+ASAP7        := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIBS   := $(ASAP7)/lib/NLDM
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(BUILD)/synth/rce.v: $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/synth/stages
+	$(GATESYN) tools/synth.tcl $(BUILD)/synth constraints/rce_func.sdc $(NUM_CORES) $(RTL_FILES) \
+	  > $(BUILD)/synth/gatesyn.log 2>&1 || { tail -30 $(BUILD)/synth/gatesyn.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(BUILD)/synth/gatesyn.log
+
+# =============================================================================
+# Layout flow
+# =============================================================================
+
+# The flow's own make runs in its work folder. It would redo every stage at
+# each call, since it copies the netlist with a new date, unless -o names the
+# netlist and constraints that it keeps.
+ORFS_WORK    := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rce/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/rce/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/rce/base
+ORFS_KEEP    := -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
+
+# The tree builder trades skew for slack unless -max_skew bounds it. The
+# bound of 30 ps keeps the port registers well within 48 ps of the mean.
+LAYPNR_CTS   := -repair_clock_nets -max_skew 30
+
+ORFS          = cd $(ORFS_WORK) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make \
+                  -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(abspath flow/config.mk) \
+                  WORK_HOME=$(abspath $(ORFS_WORK)) \
+                  OPENROAD_EXE=$(LAYPNR) \
+                  NUM_CORES=$(NUM_CORES) \
+                  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/rce.v) \
+                  CTS_ARGS="$(LAYPNR_CTS)"
+
+# A stage's database passes to other tools as DEF.
+define write_def
+	LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(LAYPNR) -exit tools/write_def.tcl > $(dir $(2))write_def.log 2>&1 \
+	  || { tail -20 $(dir $(2))write_def.log; exit 1; }
+endef
+
+# Runs the flow's make up to the named results and keeps its log.
+define orfs_stage
+	$(ORFS) $(ORFS_KEEP) $(addprefix $(abspath $(ORFS_RESULTS))/,$(1)) > $(abspath $(@D))/flow.log 2>&1 \
+	  || { tail -40 $(abspath $(@D))/flow.log; exit 1; }
+endef
+
+$(BUILD)/floorplan/rce.odb: $(BUILD)/floorplan/inputs.sha
+	rm -rf $(ORFS_WORK) && mkdir -p $(ORFS_WORK) $(@D)
+	$(ORFS) $(abspath $(ORFS_RESULTS))/2_floorplan.odb > $(abspath $(@D))/flow.log 2>&1 \
+	  || { tail -40 $(abspath $(@D))/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	$(call write_def,$@,$(@D)/rce.def)
+
+$(BUILD)/place/rce.odb: $(BUILD)/place/inputs.sha
+	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/3_* $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(call orfs_stage,3_3_place_gp.odb)
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
+	cp $(ORFS_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
+	$(call write_def,$@,$(@D)/rce.def)
+	LAYOUT_DB=$@ REPORT_DIR=$(@D) $(LAYPNR) -exit tools/report_place.tcl > $(@D)/report.log 2>&1 \
+	  || { tail -20 $(@D)/report.log; exit 1; }
+
+# Resizing, detailed placement and the clock tree
+$(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha
+	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.* \
+	  $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(call orfs_stage,4_cts.odb)
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	$(call write_def,$@,$(@D)/rce.def)
+
+# Global and detailed routing, antenna check and fill cells. Global routing
+# fails on any overflow.
+$(BUILD)/route/rce.odb: $(BUILD)/route/inputs.sha
+	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(call orfs_stage,5_route.odb)
+	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/global_route.odb
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/drt_antennas.log $(@D)/
+	$(call write_def,$@,$(@D)/rce.def)
+
+# Final report, GDS merge and netlist
+$(BUILD)/final/rce.odb: $(BUILD)/final/inputs.sha
+	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
+	$(call orfs_stage,6_final.gds 6_final.v)
+	cp $(ORFS_RESULTS)/6_final.odb $@
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/rce.gds
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/rce.v
+	$(call write_def,$@,$(@D)/rce.def)
+
+# =============================================================================
+# Equivalence of the placed netlist with the RTL
+# =============================================================================
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real folder with its inputs one level down.
+EQ_DIR       := $(BUILD)/equivalence
+EQ_LIBS      := $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                  $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+                $(ASAP7_LIBS)/fakeram_256x64.lib
+
+$(EQ_DIR)/inputs.sha: $(BUILD)/place/rce.odb FORCE
+	$(call content_stamp,$(BUILD)/place/rce.odb $(RTL_FILES) tools/eqcheck_job.tcl tools/write_netlist.tcl,)
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/work && mkdir -p $(EQ_DIR)/in $(EQ_DIR)/work
+	@echo "gatesyn ref, scan_out removed: $(EQ_DIR)/in/ref.v"
+	@$(GATESYN) ref --top rce $(addprefix --lib ,$(EQ_LIBS)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	LAYOUT_DB=$(BUILD)/place/rce.odb NETLIST=$(EQ_DIR)/in/net.v $(LAYPNR) -exit tools/write_netlist.tcl \
+	  > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	@tclsh tools/eqcheck_job.tcl $(NUM_CORES) $(EQ_LIBS) > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
+	touch $@
+
+.PHONY: eqcheck eqcheck-fails equivalence tool-versions
+eqcheck: $(EQ_DIR)/pass
+equivalence: eqcheck eqcheck-fails
+
+# The check must find the placed netlist with one inverted output unequal.
+eqcheck-fails: $(EQ_DIR)/pass
+	rm -rf $(EQ_DIR)/fails && mkdir -p $(EQ_DIR)/fails/in
+	cp -r $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/ref.v.boxes $(EQ_DIR)/in/stages $(EQ_DIR)/fails/in/
+	sed -f tests/cases/equivalence/inverted_output.sed $(EQ_DIR)/in/net.v > $(EQ_DIR)/fails/in/net.v
+	! cmp -s $(EQ_DIR)/in/net.v $(EQ_DIR)/fails/in/net.v
+	cp $(EQ_DIR)/job.yaml $(EQ_DIR)/fails/job.yaml && mkdir -p $(EQ_DIR)/fails/work
+	cd $$(realpath $(EQ_DIR)/fails) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -2 eqcheck.log; test $$status -eq 1
+
+tool-versions:
+	@$(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version; poppy --version
