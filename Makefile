@@ -71,7 +71,7 @@ final: $(BUILD)/final/rce.odb
 # =============================================================================
 
 PLACED_DEF   = $(BUILD)/place/rce.def
-FLOORPLAN    = FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+FLOORPLAN    = FLOW_CONFIG=flow/config.mk NETLIST_DEF=$(BUILD)/floorplan/rce.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/place/rce.odb
 	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \

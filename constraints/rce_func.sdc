@@ -62,6 +62,17 @@ set_input_delay  {*}$outside -min 0   $config_inputs
 set_output_delay {*}$outside -max 430 $config_outputs
 set_output_delay {*}$outside -min 0   $config_outputs
 
+# Scan chains. scan_in reaches only the flops' scan inputs, which scan_en
+# holds off here, and scan_out carries the last flop of each chain, which
+# nothing samples in functional operation. Both keep the configuration
+# budget, so that every port is constrained in every mode.
+set scan_inputs      [get_ports {scan_in[*]}]
+set scan_outputs     [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 430 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 430 $scan_outputs
+set_output_delay {*}$outside -min 0   $scan_outputs
+
 # =============================================================================
 # Exceptions
 # =============================================================================
@@ -70,7 +81,3 @@ set_output_delay {*}$outside -min 0   $config_outputs
 # the first stage is bounded to one period, and it has no hold relation.
 set_max_delay 959.6 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The scan chains carry no functional data and are timed in the shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]

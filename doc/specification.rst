@@ -197,17 +197,34 @@ as a tree. While ``test_mode`` is 1 the SRAM enables are held off.
 
 The block is a 5:1 east-west strip between the ingress tiles (north) and
 the crossbar (south). Utilization is defined as standard-cell area over core
-area less macro area. The base revision's scan-inserted netlist must land
-near 43.5% and the final drop's near 47%, and the outline is fixed at RTL
-freeze from the measured cell areas. The estimate below set the first
-outline.
+area less macro area, with tap cells left out. The outline was fixed at RTL
+freeze from the measured cell area of the base revision's scan-inserted
+netlist.
 
 .. code-block:: text
 
-   SRAM area   = 8 * 16.72 um * 42.0 um            = 5,618 um2
-   cells       = about 48,000, about 6,300 um2      (estimate)
-   core        = 320 um * 64 um                     = 20,480 um2
-   utilization = 6,300 / (20,480 - 5,618)           = 42.4%
+   SRAM area    = 8 * 16.72 um * 42.0 um                  = 5,617.9 um2
+   cell area    = scan-inserted netlist, taps left out     = 5,186.0 um2
+   core needed  = 5,617.9 + 5,186.0 / 0.435                = 17,540 um2
+   core         = 5,560 sites * 216 rows = 300.24 * 58.32  = 17,510 um2
+   die          = core + 1.08 um each side = 302.40 * 60.48 = 18,289.2 um2
+
+The core changes in steps of 25 sites by one row to keep the 5:1 ratio, and
+the step above comes nearest 43.5% (43.6%). The scan-inserted netlist is the
+synthesized netlist after every flip-flop is swapped for its scan twin,
+before placement adds port buffers, repair buffers and the ``scan_en`` tree.
+The rows above and below the SRAMs are (58.32 - 42.0) / 2 = 8.2 um high.
+
+The final drop adds 0.75% of logic area at synthesis (34,779 cells against
+34,590), not the 8% that was planned, so in this outline it lands near 44%
+rather than 47%. No logic is added to reach a size, and the outline stays the
+base revision's.
+
+4.1.1 RTL freeze
+----------------
+
+The RTL is frozen from this outline on. An RTL change from then on needs a
+reason from a report, a review or a failing test.
 
 4.2 Macros
 ----------
@@ -240,7 +257,7 @@ West    M4      Configuration, ``rst_n``, ``test_mode``, ``scan_en``,   89
 East    M4      Scan chains 8 to 15                                     16
 ======  ======  ======================================================  =====
 
-On a 320 um edge the 944 north pins stand about 0.34 um apart, seven M5
+On a 300 um edge the 944 north pins stand about 0.32 um apart, more than six M5
 tracks each. The pin order is written by the team in the flow and held by
 the final drop.
 
@@ -250,8 +267,8 @@ the final drop.
 Signals route on M2 to M7, and the cells use M1. The 320-bit status bus runs
 east-west on M6 across the SRAM band, over the SRAMs and the pipe logic, and
 drops into each pipe's copy register. The band below the SRAMs is
-(64 - 42) / 2 = 11 um high and holds about 171 M6 and 229 M4 tracks, which
-the capture logic needs. The SRAM band is 42 um high and holds 656 M6
+8.2 um high and holds about 128 M6 and 170 M4 tracks, which the capture
+logic needs. The SRAM band is 42 um high and holds 656 M6
 tracks, of which the M6 straps leave at least 400 free for the bus.
 
 5. Power grid

@@ -48,13 +48,13 @@ export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/rce_rc.tcl
 # Floorplan
 # =============================================================================
 
-# Outline from the measured cell area. The scan-inserted netlist as placed,
-# taps left out, holds 5539.6 um2 of cells and the SRAMs 5617.9 um2, so
-# 43.5% asks for a core of 5617.9 + 5539.6 / 0.435 = 18353 um2. A 5:1 die
-# with 1.08 um margins grows in steps of 25 sites by one row, and 5685 sites
-# by 221 rows (306.99 x 59.67 um, 18318 um2) comes nearest.
-export DIE_AREA               = 0 0 309.15 61.83
-export CORE_AREA              = 1.08 1.08 308.07 60.75
+# Outline from the measured cell area of the scan-inserted netlist (after
+# the swap, before placement adds buffers), taps left out: 5186.0 um2 and
+# 5617.9 um2 of SRAM ask for a core of 5617.9 + 5186.0 / 0.435 = 17540 um2.
+# A 5:1 die with 1.08 um margins grows in steps of 25 sites by one row, and
+# 5560 sites by 216 rows (300.24 x 58.32 um, 17510 um2) comes nearest.
+export DIE_AREA               = 0 0 302.40 60.48
+export CORE_AREA              = 1.08 1.08 301.32 59.40
 
 # Utilization is standard-cell area over core area less macro area.
 export RCE_UTILIZATION_TARGET = 43.5
@@ -67,7 +67,7 @@ export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/rce_macros.tcl
 export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)/rce_post_macro.tcl
 
 # Rows stop this far from each SRAM, and the same halo is on the instance.
-export MACRO_ROWS_HALO_X      = 2.16
+export MACRO_ROWS_HALO_X      = 2.70
 export MACRO_ROWS_HALO_Y      = 1.08
 export MACRO_PLACE_HALO       = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
@@ -77,10 +77,10 @@ export PDN_TCL                = $(FLOW_DIR)/rce_pdn.tcl
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY          = 0.45
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.85
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.90
 
 # Ports get a plain buffer, never a delay cell.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R

@@ -73,6 +73,11 @@ foreach name $::rce_sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(RCE_SDC)
 
+# From here on repairs keep every slew under 200 ps on estimated wires, so
+# that the extracted ones stay under the libraries' 320 ps. Hold buffers on
+# long wires into the SRAMs came out at 445 ps without it.
+set_max_transition 200 [current_design]
+
 # =============================================================================
 # Repair
 # =============================================================================

@@ -223,5 +223,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 [$root getInst] setLocation [$core xMin] [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_height) * $row_height}]
 $root connect $enable
 
+# New buffers join the supplies by the grid's connection rules
+global_connect
+
 puts "Scan stitch: [llength $chains] chains of [lsort -integer -unique [lmap chain $chains { llength $chain }]] flops,\
   scan_en to [llength $sinks] SE pins by [llength $leaves] leaves and [llength $branches] branches"

@@ -63,12 +63,22 @@ foreach inst [$block getInsts] {
 # Utilization
 # =============================================================================
 
-# Standard-cell area over core area less macro area, taps left out
+# Standard-cell area over core area less macro area, taps left out. The
+# target is the scan-inserted netlist's, so the cells are counted in the DEF
+# written after the scan swap, before placement adds port and repair buffers.
 set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
+set netlist [open $::env(NETLIST_DEF)]
+set counting 0
+while {[gets $netlist line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} { set counting 1; continue }
+  if {[string match "END COMPONENTS*" $line]} break
+  if {!$counting || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { fail "cell $name of the netlist DEF has no LEF"; continue }
+  if {[$master isBlock] || [string match CORE_WELLTAP* [$master getType]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
+close $netlist
 set macro_area 0.0
 foreach inst $srams {
   set master [$inst getMaster]
