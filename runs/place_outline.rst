@@ -1,0 +1,87 @@
+..
+   --------------------------------------------------------------------------
+   place_outline.rst : placement on the frozen outline, from a clean clone
+   --------------------------------------------------------------------------
+
+=============================================
+Run record: placement on the frozen outline
+=============================================
+
+1. What was run
+===============
+
+Both runs are the CI flow from a clean clone with an empty build folder:
+synthesis with six candidates, floorplan, scan swap, global placement with
+scan stitching, the checks of the placed design, the equivalence proof and
+the early sign-off check. Run a used commit d68f884, run b the same flow
+with the changes of commit beec780.
+
+2. Run a
+========
+
+The outline had been derived from the cell area as placed (309 x 62 um).
+The CI checks failed on four counts.
+
+.. code-block:: text
+
+   FAIL: unconstrained endpoint scan_out[0] ... scan_out[15]
+   FAIL: supply pin scan_en_branch_0/VDD is not on a POWER net   (+ 590 more)
+   FAIL: utilization 45.0%, target 43.5% within 0.5 points
+   early: constrained  16 inputs have no set_input_delay: scan_in[0] ...
+   early: exceptions   2 of 10 exceptions match no path in any mode
+
+The scan ports had false paths in the functional mode, which remove no
+port from the early check's demand for a delay. The buffers of the
+``scan_en`` tree were made after the grid's connection step. The equivalence
+failing case no longer matched, since the output driver of ``cfg_in_ready``
+had been resized. The utilization moved from 43.5% to 45.0% between two
+flow changes, because global placement adds about 7,100 cells (1,345 port
+buffers, the ``scan_en`` tree and timing repair) that the placed figure
+counts.
+
+3. Fix
+======
+
+The scan ports keep the configuration budget in the functional mode, and
+the locked limits' lack of a scan-port budget stands in ``signoff/pending``.
+The stitching step runs the grid's connection rules after its buffers. The
+failing case inverts the driver whatever its size. Utilization is taken on
+the scan-inserted netlist, after the swap and before placement, as the
+specification defines it: 5,186.0 um2, which asks for a core of 17,540 um2.
+The core of 5,560 sites by 216 rows (17,510 um2) was taken.
+
+4. Run b
+========
+
+Every check passed, including each failing case of each check.
+
+.. code-block:: text
+
+   ok:   utilization 43.6%, target 43.5% within 0.5 points
+   ok:   550 free M6 tracks across the SRAM band, at least 400 needed
+   ok:   6216 flops, every one a scan flop
+   ok:   SLVT 3.0% of 41045 cells, at most 35%
+   eqcheck: EQUIVALENT (exit 0), scan_en held at 0
+   worst slack max -46.4 ps   tns -196.3 ps
+
+===========================  ==========  ==========
+Figure                       Run a       Run b
+===========================  ==========  ==========
+Core (um)                    307 x 60    300 x 58
+Utilization, netlist         40.8%       43.6%
+Utilization, placed          45.0%       47.7%
+Cells placed                 41,683      41,045
+Worst setup slack (ps)       not kept    -46.4
+CI checks failed             4           0
+===========================  ==========  ==========
+
+The worst paths end at ``u_pipe2.u_select.response_word[0]`` from the
+gather stage's score registers, through the pairwise compare of the select
+stage, 46.4 ps short before the repair that follows placement. The plan
+allows about 48 ps at this stage.
+
+5. Not checked
+==============
+
+Hold, the clock tree, routing and every sign-off check after placement were
+not run on this outline in these runs.

@@ -1,0 +1,79 @@
+..
+   --------------------------------------------------------------------------
+   runs.rst : table of the implementation runs
+   --------------------------------------------------------------------------
+
+=========
+Run Table
+=========
+
+Each run that decided something is listed below, with its record. Setup
+figures are at SS 0.63 V 100 C with 5% derates, 30 ps uncertainty, scan
+flip-flops and clock gates, and ideal clocks before the tree. Utilization is
+standard-cell area over core area less macro area, taps left out, on the
+scan-inserted netlist (placed figure in parentheses). Overflow is the global
+placer's final figure unless global route is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Utilization
+     - SLVT
+   * - ``synth_candidates``
+     - f38fcd3
+     - Synthesis, 2, 4 and 6 candidates
+     - -83.2 (estimate)
+     - -1,995 (estimate)
+     - not run
+     - not run
+     - not run
+     - 34,590
+     - 4,618.8
+     - not run
+     - 0%
+   * - ``place_first``
+     - work tree before d68f884, 4 candidates
+     - Global placement, global route trial
+     - +50.7
+     - 0
+     - not run
+     - 142 tracks at global route
+     - not run
+     - 33,208
+     - 4,842.9
+     - (32.6%) on 320 x 64 um
+     - 2.0%
+   * - ``place_outline`` a
+     - d68f884
+     - Global placement, CI checks
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - not run
+     - 41,683
+     - 5,716.8
+     - 40.8% (45.0%) on 307 x 60 um
+     - 3.4%
+   * - ``place_outline`` b
+     - beec780
+     - Global placement, CI checks
+     - -46.4
+     - -196.3
+     - not run
+     - 0.099
+     - not run
+     - 41,045
+     - 5,672.9
+     - 43.6% (47.7%) on 300 x 58 um
+     - 3.0%
