@@ -77,7 +77,7 @@ export PDN_TCL                = $(FLOW_DIR)/rce_pdn.tcl
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.90
