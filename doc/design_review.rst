@@ -97,7 +97,8 @@ by their ``+test`` argument.
      - The status bus runs east-west on M6 across the SRAM band, over the
        SRAMs and the pipe logic. The M6 straps leave at least 400 tracks of
        that band free.
-     - Congestion map of the first placed run
+     - Global-route congestion of the placed runs (run records
+       ``place_first`` and ``place_outline``)
 
 2. Note on static IR drop
 =========================

@@ -75,6 +75,17 @@ Worst setup slack (ps)       not kept    -46.4
 CI checks failed             4           0
 ===========================  ==========  ==========
 
+A global route of the placed database, made by the placement report with
+congestion allowed, left 3 tracks over capacity on 3 gcell edges (one each
+on M4 and M6 in the picture's titles), against 142 in the first placement.
+Its map, ``rce_place_congestion.png``, shows M6 busiest across the SRAM band,
+where the status bus runs, and the rows below the SRAMs free of it.
+
+.. code-block:: text
+
+   Total   resource 2253898   demand 893950   usage 39.66%   congestion 3 / 0 / 3
+   [INFO GRT-0018] Total wirelength: 619401 um
+
 The worst paths end at ``u_pipe2.u_select.response_word[0]`` from the
 gather stage's score registers, through the pairwise compare of the select
 stage, 46.4 ps short before the repair that follows placement. The plan

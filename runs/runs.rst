@@ -71,7 +71,7 @@ placer's final figure unless global route is named.
      - -46.4
      - -196.3
      - not run
-     - 0.099
+     - 0.099; 3 tracks at global route
      - not run
      - 41,045
      - 5,672.9
