@@ -79,7 +79,7 @@ A global route of the placed database, made by the placement report with
 congestion allowed, left 3 tracks over capacity on 3 gcell edges (one each
 on M4 and M6 in the picture's titles), against 142 in the first placement.
 Its map, ``rce_place_congestion.png``, shows M6 busiest across the SRAM band,
-where the status bus runs, and the rows below the SRAMs free of it.
+where the status bus runs.
 
 .. code-block:: text
 
@@ -91,7 +91,24 @@ gather stage's score registers, through the pairwise compare of the select
 stage, 46.4 ps short before the repair that follows placement. The plan
 allows about 48 ps at this stage.
 
-5. Not checked
+5. Run c
+========
+
+The whole CI script ran from a clean clone of commit 7f864ce with an empty
+home folder, and passed in 14 min 46 s. The layout constraints there no
+longer cap every transition at 200 ps, which had made the placer's repair
+add buffers, and the placed design met setup.
+
+.. code-block:: text
+
+   worst slack max 23.5       rsp_valid[7] (output)
+                              u_pipe1.u_select.response_word[6]   +23.9
+   standard cells 38753   area 5483.2 um2   SLVT 2.7%
+   [INFO GRT-9038] Overflow: 4 tracks on 4 gcell edges, 0 edges short of tracks.
+   eqcheck: EQUIVALENT (exit 0)
+   early sign-off: SIGNOFF PARTIAL, sdc open in both modes (pending)
+
+6. Not checked
 ==============
 
 Hold, the clock tree, routing and every sign-off check after placement were

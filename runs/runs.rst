@@ -77,3 +77,15 @@ placer's final figure unless global route is named.
      - 5,672.9
      - 43.6% (47.7%) on 300 x 58 um
      - 3.0%
+   * - ``place_outline`` c
+     - 7f864ce
+     - Global placement, whole CI
+     - +23.5
+     - 0
+     - not run
+     - 0.097; 4 tracks at global route
+     - not run
+     - 38,753
+     - 5,483.2
+     - 43.6% (46.1%) on 300 x 58 um
+     - 2.7%

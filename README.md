@@ -21,8 +21,9 @@ same outline and pins.
 ## Targets
 
 The table gives each requirement beside its measured figure and the run
-that produced it. Figures come from commit beec780, whose RTL and bench
-are those of c6f4b22, where the sign-off function checks were run.
+that produced it. Layout figures come from the CI run of commit 7f864ce
+(`runs/place_outline.rst`, run c), whose RTL and bench are those of
+c6f4b22, where the sign-off function checks were also run.
 
 | Requirement | Target | Measured | Run |
 |---|---|---|---|
@@ -33,8 +34,8 @@ are those of c6f4b22, where the sign-off function checks were run.
 | Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Cells at synthesis | planned about 48,000 | 34,590 | `runs/synth_candidates.rst` |
 | Utilization, base scan-inserted netlist | near 43.5% | 43.6% | `runs/place_outline.rst` |
-| SLVT share of cells | at most 35% | 3.0% at placement | `runs/place_outline.rst` |
-| Setup, all modes and corners | no violation | open: -46.4 ps at global placement, before repair | `runs/place_outline.rst` |
+| SLVT share of cells | at most 35% | 2.7% at placement | `runs/place_outline.rst` |
+| Setup, all modes and corners | no violation | open: +23.5 ps at global placement (SS, ideal clock) | `runs/place_outline.rst` |
 | Hold, all modes and corners | no violation | not yet run | |
 | Static IR drop per rail, 3 mW per SRAM | at most 3% | not yet run | |
 | Final drop, same outline and pins | sign-off | not yet run | |
