@@ -61,7 +61,7 @@ Every check passed, including each failing case of each check.
    ok:   550 free M6 tracks across the SRAM band, at least 400 needed
    ok:   6216 flops, every one a scan flop
    ok:   SLVT 3.0% of 41045 cells, at most 35%
-   eqcheck: EQUIVALENT (exit 0), scan_en held at 0
+   equivalence: EQUIVALENT, scan_en held at 0
    worst slack max -46.4 ps   tns -196.3 ps
 
 ===========================  ==========  ==========
@@ -105,7 +105,7 @@ add buffers, and the placed design met setup.
                               u_pipe1.u_select.response_word[6]   +23.9
    standard cells 38753   area 5483.2 um2   SLVT 2.7%
    [INFO GRT-9038] Overflow: 4 tracks on 4 gcell edges, 0 edges short of tracks.
-   eqcheck: EQUIVALENT (exit 0)
+   equivalence: EQUIVALENT
    early sign-off: SIGNOFF PARTIAL, sdc open in both modes (pending)
 
 6. Not checked
