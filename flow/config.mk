@@ -67,6 +67,7 @@ export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/rce_macros.tcl
 export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)/rce_post_macro.tcl
 
 # Rows stop this far from each SRAM, and the same halo is on the instance.
+# The 2.70 um beside each SRAM's pin edge leave its pins room to escape.
 export MACRO_ROWS_HALO_X      = 2.70
 export MACRO_ROWS_HALO_Y      = 1.08
 export MACRO_PLACE_HALO       = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
@@ -77,6 +78,8 @@ export PDN_TCL                = $(FLOW_DIR)/rce_pdn.tcl
 # Placement
 # =============================================================================
 
+# The placer spreads cells where routes would use over 90% of capacity
+# rather than 100%, which leaves global routing some margin.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -108,5 +111,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# Adjustments and layers for every global route, the placer's included
 export FASTROUTE_TCL          = $(FLOW_DIR)/rce_route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/rce_route_layers.tcl

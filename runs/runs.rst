@@ -89,3 +89,39 @@ placer's final figure unless global route is named.
      - 5,483.2
      - 43.6% (46.1%) on 300 x 58 um
      - 2.7%
+   * - ``route_first``
+     - work tree on the first derived outline
+     - GDS, sign-off timing only
+     - +19.1 (sign-off, SS)
+     - not kept
+     - -9.8 (shift, FF)
+     - not kept
+     - 3 spacing markers in detailed routing
+     - not kept
+     - not kept
+     - 45.0% placed, 307 x 60 um
+     - not kept
+   * - ``route_r8`` a
+     - frozen outline, bus measures off
+     - Global route with repair
+     - not kept
+     - not kept
+     - not run
+     - 221 tracks, 180 after repair
+     - not run
+     - not kept
+     - not kept
+     - 43.6%
+     - not kept
+   * - ``route_r8`` b
+     - frozen outline, flow as committed
+     - Global route with repair, detailed route
+     - not kept
+     - not kept
+     - not run
+     - 3 tracks, 1 after repair
+     - 0 in detailed routing
+     - not kept
+     - not kept
+     - 43.6%
+     - not kept
