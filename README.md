@@ -49,9 +49,13 @@ the flow through global placement on the designed floorplan, with its
 equivalence proof and early sign-off check in CI.
 
 Open: the block is **not signed off**. The flow has clock-tree, routing and
-GDS stages (`make cts route final`), but they have not been run on the
-frozen outline, and no whole sign-off run has been made, so setup and hold
-after the tree, the electrical, layout, power and IR checks, DRC and LVS,
+GDS stages (`make cts route final`). A first run reached GDS on an earlier
+outline and met setup at sign-off's slow corner by 19.1 ps, with a shift
+hold miss of 9.8 ps and slew misses that have fixes in the flow
+(`runs/route_first.rst`). On the frozen outline the status bus runs on M6
+across the SRAM band and global routing ends 1 track over capacity
+(`runs/route_r8.rst`, review finding R8). No whole sign-off run has been
+made, so setup and hold after the tree on the frozen outline, the electrical, layout, power and IR checks, DRC and LVS,
 and the final drop's implementation are still to come. The locked limits
 give no port budget for scan ports or for the shift mode, which fails the
 sign-off command's `sdc` check in both modes; those items stand in
