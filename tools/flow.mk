@@ -51,6 +51,12 @@ define write_def
 	  || { tail -20 $(dir $(2))write_def.log; exit 1; }
 endef
 
+# Timing at both corners, cells and utilization of a stage after the tree
+define report_stage
+	LAYOUT_DB=$@ REPORT_DIR=$(@D) STAGE=$(1) SDC=constraints/rce_func.sdc $(LAYPNR) -exit tools/report_stage.tcl \
+	  > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
+endef
+
 # Runs the flow's make up to the named results and keeps its log.
 define orfs_stage
 	$(ORFS) $(ORFS_KEEP) $(addprefix $(abspath $(ORFS_RESULTS))/,$(1)) > $(abspath $(@D))/flow.log 2>&1 \
@@ -80,6 +86,7 @@ $(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha
 	$(call orfs_stage,4_cts.odb)
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	$(call write_def,$@,$(@D)/rce.def)
+	$(call report_stage,cts)
 
 # Global and detailed routing, antenna check and fill cells. Global routing
 # fails on any overflow.
@@ -89,7 +96,12 @@ $(BUILD)/route/rce.odb: $(BUILD)/route/inputs.sha
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/global_route.odb
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/drt_antennas.log $(@D)/
+	grep -h -E 'GRT-9010|GRT-9038' $(ORFS_LOGS)/5_1_grt.log > $(@D)/global_route_overflow.txt || true
+	grep -h -E 'DRT-0199' $(ORFS_LOGS)/5_2_route.log | tail -1 > $(@D)/detailed_route_violations.txt
 	$(call write_def,$@,$(@D)/rce.def)
+	LAYOUT_DB=$(@D)/global_route.odb CONGESTION_GRID=$(@D)/congestion_grid.txt STATUS_BUS_ROUTES=$(@D)/status_bus_routes.txt \
+	  $(LAYPNR) -exit tools/report_congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -20 $(@D)/congestion.log; exit 1; }
+	$(call report_stage,route)
 
 # Final report, GDS merge and netlist
 $(BUILD)/final/rce.odb: $(BUILD)/final/inputs.sha
@@ -99,6 +111,7 @@ $(BUILD)/final/rce.odb: $(BUILD)/final/inputs.sha
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/rce.gds
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/rce.v
 	$(call write_def,$@,$(@D)/rce.def)
+	$(call report_stage,final)
 
 # =============================================================================
 # Equivalence of the placed netlist with the RTL

@@ -76,3 +76,5 @@ global_route -allow_congestion -congestion_report_file $folder/congestion.rpt -v
 
 set ::env(CONGESTION_GRID) $folder/congestion_grid.txt
 source scripts/congestion_grid.tcl
+set ::env(STATUS_BUS_ROUTES) $folder/status_bus_routes.txt
+source scripts/status_bus_routes.tcl

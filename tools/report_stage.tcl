@@ -3,9 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Setup is timed at SS and hold at SS and FF, with the functional
-# constraints. Before the tree the clock is ideal and wires are estimated
-# from placement; after it the clock is propagated, and a routed layout is
-# extracted.
+# constraints on the built tree. Wires are estimated from placement after
+# the tree, and a routed layout is extracted.
 set folder $::env(REPORT_DIR)
 set stage  $::env(STAGE)
 
@@ -24,15 +23,13 @@ read_db $::env(LAYOUT_DB)
 set ::env(PLATFORM_DIR) $platform
 source flow/rce_rc.tcl
 
-if {$stage ne "place"} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-switch $stage {
-  place   { estimate_parasitics -placement }
-  cts     { estimate_parasitics -placement }
-  default { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+if {$stage eq "cts"} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 
 # =============================================================================
@@ -48,9 +45,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1                                > $folder/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1                                > $folder/hold_paths.txt
-if {$stage ne "place"} {
-  report_clock_skew -digits 1                                                > $folder/clock_skew.txt
-}
+report_clock_skew -digits 1                                                  > $folder/clock_skew.txt
 
 # =============================================================================
 # Cells and utilization
@@ -86,16 +81,3 @@ puts $report [format "%-28s %10.1f um2" "core area" $core_area]
 puts $report [format "%-28s %10.1f %%" "utilization" [expr {100 * $area / ($core_area - $macros)}]]
 puts $report [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
 close $report
-
-# =============================================================================
-# Congestion
-# =============================================================================
-
-# Placement has no global route yet. One is made with the flow's settings,
-# with overflow allowed so that it can be seen.
-if {$stage eq "place"} {
-  source flow/rce_route_layers.tcl
-  global_route -allow_congestion -congestion_report_file $folder/congestion.rpt -verbose
-  set ::env(CONGESTION_GRID) $folder/congestion_grid.txt
-  source scripts/congestion_grid.tcl
-}

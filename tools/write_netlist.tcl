@@ -13,13 +13,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# eqcheck refuses open inputs. Until the chains are stitched, the copy ties
-# each open SI to scan_en, which the check holds at 0, so SI is never chosen.
-set enable [[$block findBTerm scan_en] getNet]
+# Every SI is on its chain, so an open one is a broken chain.
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
   if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
-    $scan_input connect $enable
+    error "[$inst getName]/SI is open"
   }
 }
 
