@@ -15,9 +15,10 @@ SHELL := /bin/bash
 
 RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_FILES   = flow/config.mk $(wildcard flow/*.tcl) constraints/rce_func.sdc constraints/rce_layout.sdc
+REPORT_SCRIPTS = scripts/congestion_grid.tcl scripts/status_bus_routes.tcl
 
 .PHONY: all function synth floorplan place cts route final check-floorplan check-floorplan-fails \
-        check-placed check-placed-fails early picture timing ci FORCE
+        check-placed check-placed-fails early picture congestion timing ci FORCE
 
 all: place
 
@@ -40,16 +41,16 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rce.v FORCE
 	$(call content_stamp,$(BUILD)/synth/rce.v $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/floorplan/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_place.tcl scripts/congestion_grid.tcl,threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/floorplan/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_place.tcl $(REPORT_SCRIPTS),threads $(NUM_CORES))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/place/rce.odb $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/place/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl,threads $(NUM_CORES))
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/cts/rce.odb $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/cts/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl tools/report_congestion.tcl $(REPORT_SCRIPTS),threads $(NUM_CORES))
 
 $(BUILD)/final/inputs.sha: $(BUILD)/route/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/route/rce.odb $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/route/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl,threads $(NUM_CORES))
 
 include tools/flow.mk
 include tools/reset_x.mk
@@ -77,13 +78,21 @@ check-floorplan: $(BUILD)/place/rce.odb
 	PLACED_DEF=$(PLACED_DEF) $(FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/place/check_floorplan.log; exit $$status
 
-# The check must fail on the placed DEF with one SRAM turned back to R0.
+# The check must fail on each case: one SRAM turned back to R0, and two
+# chains that end on each other's scan_out port.
+FLOORPLAN_CASES = flipped_sram:u_pipe1.u_route_table.u_bank0.u_ram.orientation.R0 \
+                  crossed_chains:chain.3.ends.on.scan_out.12.
+
 check-floorplan-fails: $(BUILD)/place/rce.odb
-	sed -f tests/cases/check_floorplan/flipped_sram.sed $(PLACED_DEF) > $(BUILD)/place/flipped_sram.def
-	cmp -s $(PLACED_DEF) $(BUILD)/place/flipped_sram.def && { echo "flipped_sram.sed changed nothing"; exit 1; } || true
-	if PLACED_DEF=$(BUILD)/place/flipped_sram.def $(FLOORPLAN) > $(BUILD)/place/flipped_sram.log 2>&1; then \
-	  echo "check_floorplan passed a flipped SRAM"; exit 1; fi
-	grep 'FAIL: u_pipe1.u_route_table.u_bank0.u_ram orientation R0' $(BUILD)/place/flipped_sram.log
+	@mkdir -p $(BUILD)/place/cases
+	@for entry in $(FLOORPLAN_CASES); do \
+	  IFS=: read name expected <<< "$$entry"; \
+	  def=$(BUILD)/place/cases/$$name.def; sed -f tests/cases/check_floorplan/$$name.sed $(PLACED_DEF) > $$def; \
+	  if cmp -s $(PLACED_DEF) $$def; then echo "$$name.sed changed nothing"; exit 1; fi; \
+	  if PLACED_DEF=$$def $(FLOORPLAN) > $(BUILD)/place/cases/$$name.log 2>&1; then \
+	    echo "check_floorplan passed the case $$name"; exit 1; fi; \
+	  grep -m1 -E "^FAIL: .*$$expected" $(BUILD)/place/cases/$$name.log || { echo "case $$name failed for another reason"; exit 1; }; \
+	done
 
 check-placed: $(BUILD)/place/rce.odb
 	PLACED_DEF=$(PLACED_DEF) SDC=constraints/rce_func.sdc $(OPENROAD) -exit -no_init scripts/check_placed.tcl \
@@ -112,9 +121,29 @@ check-placed-fails: $(BUILD)/place/rce.odb
 early: $(BUILD)/place/rce.odb
 	$(SIGNOFF) run signoff/rce.toml --early $(PLACED_DEF) --out $(BUILD)/early -j $(NUM_CORES)
 
-picture: $(BUILD)/place/rce.odb
-	PLACED_DEF=$(PLACED_DEF) IMAGE=runs/rce_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init scripts/layout_image.tcl
+# =============================================================================
+# Pictures and sign-off timing of the routed layout
+# =============================================================================
+
+# The renderer's picture is cut to 16 colours, which keeps it small.
+define layout_picture
+	PLACED_DEF=$(1) IMAGE=$(BUILD)/$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/layout_image.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
+	  || { tail -5 $(BUILD)/$(notdir $(2)).log; exit 1; }
+	convert $(BUILD)/$(notdir $(2)) -colors 16 PNG8:$(2)
+endef
+
+picture: $(BUILD)/place/rce.odb $(BUILD)/route/rce.odb
+	$(call layout_picture,$(PLACED_DEF),runs/rce_place.png)
+	$(call layout_picture,$(BUILD)/route/rce.def,runs/rce_route.png)
+
+# Global-route congestion of the placed design and of the routing stage
+congestion: $(BUILD)/place/rce.odb $(BUILD)/route/rce.odb
+	python3 scripts/congestion_image.py $(BUILD)/place/congestion_grid.txt runs/rce_place_congestion.png M2 M4 M6 M7
+	python3 scripts/congestion_image.py $(BUILD)/route/congestion_grid.txt runs/rce_route_congestion.png M2 M4 M6 M7
+
+timing: $(BUILD)/final/rce.odb
+	$(SIGNOFF) run signoff/rce.toml --only slack,electrical,clocks --out build/signoff/rce-timing -j $(NUM_CORES)
 
 # =============================================================================
 # CI

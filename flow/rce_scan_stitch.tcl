@@ -21,7 +21,7 @@ proc rce_add_cell {master_name name x y} {
   set site_width [$site getWidth]
   set row_height [$site getHeight]
   set master     [[ord::get_db] findMaster $master_name]
-  set inst   [odb::dbInst_create $block $master $name]
+  set inst       [odb::dbInst_create $block $master $name]
   set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
@@ -184,8 +184,8 @@ proc rce_drive {clusters master prefix} {
 }
 
 # The placer buffers scan_en while it places, with buffers and pairs of
-# inverters, and the port has its buffer. These are removed and every SE pin is gathered, so that the
-# tree is built once, by location.
+# inverters, and the port has its buffer. These are removed and every SE pin
+# is gathered, so that the tree is built once, by location.
 set enable  [[$block findBTerm scan_en] getNet]
 set sinks   {}
 set removed {}

@@ -65,7 +65,7 @@ Figure                                           Run a        Run b
 Tracks over capacity, first global route         221          3
 Tracks over capacity after repair                180          1
 First route by layer (M2 / M4 / M6)              45/151/25    0/1/2
-Bus nets below the SRAMs, M2+M4+M6, per cut     120 to 227   34 to 49
+Bus nets below the SRAMs, M2+M4+M6, per cut      120 to 227   34 to 49
 Bus nets on M6 across the band, per cut          63 to 106    260 to 278
 ===============================================  ===========  ===========
 

@@ -93,10 +93,10 @@ placer's final figure unless global route is named.
      - work tree on the first derived outline
      - GDS, sign-off timing only
      - +19.1 (sign-off, SS)
-     - not kept
+     - 0
      - -9.8 (shift, FF)
-     - not kept
-     - 3 spacing markers in detailed routing
+     - 5 tracks at global route
+     - 0 (3 spacing markers in an earlier run)
      - not kept
      - not kept
      - 45.0% placed, 307 x 60 um
@@ -104,24 +104,36 @@ placer's final figure unless global route is named.
    * - ``route_r8`` a
      - frozen outline, bus measures off
      - Global route with repair
-     - not kept
-     - not kept
-     - not run
+     - +12.3 (flow estimate)
+     - 0
+     - +11.2 (flow estimate)
      - 221 tracks, 180 after repair
      - not run
-     - not kept
-     - not kept
-     - 43.6%
-     - not kept
+     - 45,570
+     - 6,091.3
+     - 43.6% (51.2% at global route)
+     - 4.2%
    * - ``route_r8`` b
      - frozen outline, flow as committed
      - Global route with repair, detailed route
-     - not kept
-     - not kept
-     - not run
+     - +20.6 (flow estimate)
+     - 0
+     - +10.6 (flow estimate)
      - 3 tracks, 1 after repair
      - 0 in detailed routing
-     - not kept
-     - not kept
-     - 43.6%
-     - not kept
+     - 44,705
+     - 6,071.1
+     - 43.6% (51.1% at global route)
+     - 4.4%
+   * - ``route``
+     - work tree after 009c796
+     - GDS, sign-off slack, electrical and clocks
+     - +38.5 (sign-off, func SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 3 tracks, 1 after repair
+     - 0 in detailed routing
+     - 44,705
+     - 6,071.1
+     - 43.6% (51.1% routed) on 300 x 58 um
+     - 4.4%

@@ -286,6 +286,117 @@ set text  [format "SLVT %.1f%% of %d cells, at most 35%%" $share [llength $cells
 if {$share > 35} { fail $text } else { pass $text }
 
 # =============================================================================
+# Scan chains
+# =============================================================================
+
+# Scan inputs and scan_out ports that a net reaches through buffers and
+# inverters, each as {port object} or {flop object}
+proc scan_next {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[scan_next $output] }
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    }
+  }
+  return $found
+}
+
+# Each chain is followed from its scan_in port, flop by flop, to the port it
+# ends on.
+set centre_x  [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set chained   {}
+set lengths   {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set side  [expr {$chain < 8 ? "west" : "east"}]
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  if {$start eq "NULL" || [$start getNet] eq "NULL"} { fail "scan_in\[$chain\] is missing or open"; continue }
+  set pin [[lindex [$start getBPins] 0] getBBox]
+  if {($side eq "west" && [$pin xMin] != [$die xMin]) || ($side eq "east" && [$pin xMax] != [$die xMax])} {
+    fail "scan_in\[$chain\] is not on the $side edge"
+  }
+
+  set flops {}
+  set sum_x 0.0
+  set next  [scan_next [$start getNet]]
+  while {[llength $next] == 1 && [lindex $next 0 0] eq "flop"} {
+    set flop [lindex $next 0 1]
+    if {[dict exists $chained [$flop getName]]} { fail "chain $chain meets [$flop getName] twice"; break }
+    dict set chained [$flop getName] $chain
+    lappend flops $flop
+    set box   [$flop getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set net   [[$flop findITerm QN] getNet]
+    set next  [expr {$net eq "NULL" ? {} : [scan_next $net]}]
+  }
+
+  set end "scan_out\[$chain\]"
+  if {[llength $next] != 1} {
+    fail "chain $chain branches or stops after [llength $flops] flops"
+  } elseif {[[lindex $next 0 1] getName] ne $end} {
+    fail "chain $chain ends on [[lindex $next 0 1] getName], not $end"
+  } else {
+    set pin [[lindex [[lindex $next 0 1] getBPins] 0] getBBox]
+    if {($side eq "west" && [$pin xMin] != [$die xMin]) || ($side eq "east" && [$pin xMax] != [$die xMax])} {
+      fail "$end is not on the $side edge"
+    }
+  }
+  if {![llength $flops]} continue
+  lappend lengths [llength $flops]
+
+  set mean_x [expr {$sum_x / [llength $flops]}]
+  if {($side eq "west") != ($mean_x < $centre_x)} {
+    fail "chain $chain lies in the wrong half, its flops about x = [um $mean_x] um"
+  }
+  if {[string match u_reset_sync.release_first* [[lindex $flops end] getName]]} {
+    fail "chain $chain ends on the reset synchronizer's first stage"
+  }
+}
+
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set text "[llength $lengths] chains of $shortest to $longest flops, [dict size $chained] of $scan flops chained"
+  if {[llength $lengths] != 16 || $longest - $shortest > 4 || [dict size $chained] != $scan} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
+# scan_en reaches every SE pin through a tree: one cell at the port and no
+# net of the tree driving more than 32 pins.
+set enable [$block findBTerm scan_en]
+set queue  [list [$enable getNet]]
+set reached 0
+set widest  0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set loads [llength [$net getITerms]]
+  if {[$net getFirstOutput] ne "NULL"} { incr loads -1 }
+  set widest [expr {max($widest, $loads)}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      incr reached
+    }
+  }
+}
+set port_loads [llength [[$enable getNet] getITerms]]
+set text "scan_en reaches $reached SE pins, the port drives $port_loads cells and no net more than $widest"
+if {$port_loads != 1 || $widest > 32 || $reached < $scan} { fail $text } else { pass $text }
+
+# =============================================================================
 # Routing layers
 # =============================================================================
 

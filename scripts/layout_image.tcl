@@ -10,4 +10,5 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PLACED_DEF)
 
-save_image -resolution 0.2 $::env(IMAGE)
+# The supply grid would hide the cells and the signal wires.
+save_image -resolution 0.27 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
