@@ -164,7 +164,10 @@ Name              Meaning
 ``cost[j]``       Cost of switch port ``j`` from the same status
 ``global[j]``     Bit ``j`` of the GLOBAL_LO and GLOBAL_HI registers
 ``excluded[j]``   ``j == own``, or ``reroute == 1`` and ``j == dead_port``
-``terminal_in``   ``((own - terminal_base) mod 64) < 16``
+``terminal[j]``   ``((j - terminal_base) mod 64) < 16``, a terminal port of this router
+``local[j]``      Neither ``global[j]`` nor ``terminal[j]``, a link to another router of the group
+``terminal_in``   ``terminal[own]``
+``local_in``      ``local[own]``, the request arrived from another router of this group
 ``source``        ``terminal_in`` and ``cur_vc == 0``
 ================  =============================================================
 
@@ -212,10 +215,17 @@ Slots                  Kind                    Port and hop count
 lookup has ``4+N`` slots and ``N-2`` random draws.
 
 A table slot (0 to 5) is usable when its hop count is not 0, its table alive
-bit is set, ``alive[port]`` is set, the port is not ``excluded``, and its VC
-window is not empty. The window is empty only for a global port when
-``cur_vc`` is 3. A random slot is usable when its draw found a port,
+bit is set, ``alive[port]`` is set, the port is not ``excluded``, its VC
+window is not empty, and the port is global if ``local_in`` holds. The
+window is empty only for a global port when ``cur_vc`` is 3. A random slot is usable when its draw found a port,
 ROUTING.random_hops is not 0 and ``cur_vc`` is at most 2.
+
+A request with ``local_in`` has made its local hop in this group on its
+current VC, so it leaves on a global port, minimal or not. Without this rule
+three routers of one group that list each other as minimal exits can pass
+packets round a loop on one VC, and the group deadlocks once the loop's
+buffers fill. In the destination group the local table names one router,
+so no loop can form there.
 
 Minimal slots are eligible when usable. Non-minimal slots are eligible when
 usable and non-minimal routing is on:
@@ -465,18 +475,25 @@ Parity error and a clear of the flag in one cycle    The flag stays set
 Reset in mid-traffic                                 Requests in flight dropped without a response
 Reset in mid-packet                                  Packet dropped without an answer, stream resynchronized at last
 Clearing sweep                                       No request or packet is accepted until it ends
+Down bit set and cleared in one cycle (final drop)   The bit stays set (section 8.2)
 ===================================================  ==============================================================
 
 8. Final drop: ordered delivery
 ===============================
 
-The base revision ignores the ``ordered`` bit. The final drop changes the
-select stage for requests with ``ordered`` set, as follows, and reports ID
-0x5243_0101.
+8.1 Rules
+---------
 
-* In another group, only the minimal slots 0 to 3 are weighed, and
-  non-minimal routing is on only as a detour (``not any_minimal and cur_vc <=
-  1``), never by load. The minimal exit is chosen by a hash, not by score:
+The base revision ignores the ``ordered`` bit. The final drop changes the
+routing of requests with ``ordered`` set, as follows, and reports ID
+0x5243_0101. An ordered flow is the set of ordered requests of one engine
+port ``i`` to one destination ``{dst_group, dst_router, dst_endpoint}``.
+Each flow keeps one exit for as long as that exit is alive, so its packets
+cannot overtake one another.
+
+* In another group, a slot whose port is down (section 8.2) is not usable
+  for an ordered request. Only the minimal slots 0 to 3 are weighed, and
+  the minimal exit is chosen by a hash, not by score:
 
   .. code-block:: text
 
@@ -486,9 +503,45 @@ select stage for requests with ``ordered`` set, as follows, and reports ID
           ^ i[1:0] ^ i[3:2])
 
   Slot ``h`` is taken if it is eligible, else the first eligible slot of
-  ``h+1``, ``h+2``, ``h+3`` (mod 4). A flow therefore leaves its exit only
-  when that exit is no longer eligible, and returns to it once it is
-  eligible again.
+  ``h+1``, ``h+2``, ``h+3`` (mod 4).
 
-* In the destination group, the response VC is ``cur_vc``, and the rotating
-  VC pointer does not advance.
+* When no minimal slot is eligible and ``cur_vc`` is at most 1, the request
+  takes a detour chosen by the hash alone, with neither load nor the LFSR.
+  The first of these that qualifies is taken: table slot ``4 + h[0]``, table
+  slot ``5 - h[0]``, then the first port ``q`` in the order ``d, d+1, ...,
+  d+63`` (mod 64) for which ``global[q]`` and ``alive[q]`` are set, ``q`` is
+  not down and not ``excluded``, where
+
+  .. code-block:: text
+
+     d = dst_group[5:0] ^ {dst_group[8:6], dst_router[4:2]}
+         ^ {dst_router[1:0], dst_endpoint[3:0]} ^ {i[3:0], 2'b00}
+
+  A table slot qualifies when it is usable. The port scan qualifies only
+  when ROUTING.random_hops is not 0 and ``cur_vc`` is at most 2. With none
+  of them the response is the no-route answer of section 2.3.
+
+* The response VC of an ordered request in another group follows section
+  4.4. In the destination group it is ``cur_vc``, and the rotating VC
+  pointer does not advance.
+
+8.2 Down latch
+--------------
+
+The engine keeps one down bit for each switch port in the registers
+DOWN_LO (0x09, ports 31 to 0) and DOWN_HI (0x0A, ports 63 to 32), which
+read the bits and clear each bit written with 1 (W1C). Bit ``j`` is set by
+the status of every cycle ``s`` in which ``alive[j]`` is clear, and by every
+granted lookup, in any pipe, with ``reroute`` set and ``dead_port`` equal to
+``j``. A lookup granted in cycle ``g`` sees port ``j`` as down when the bit
+was set by the status of a cycle before ``g`` or by a lookup granted before
+``g``, and no clear has taken effect since. A clear takes effect in one
+cycle of the window of section 5.5. A setting event in the cycle in which
+the clear takes effect leaves the bit set. The bits are 0 after reset.
+
+Unordered requests ignore the down bits. Software clears a port's bit once
+the port is alive again and the flows that moved away from it have drained,
+so that no flow returns to an exit while its earlier packets may still be
+queued on another. At bring-up every port that was not yet alive is down,
+so software clears both registers once the links are up, before ordered
+traffic starts.
