@@ -30,18 +30,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh, each rail's M9 straps 50 um apart under the bumps. M8 runs parallel
-# to M6, so its straps sit in the gaps between M6 pairs, clear of the stacked
-# vias from M6 up to M9.
+# to M6, so its straps sit in the gaps between M6 pairs.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2  -pitch 21.6 -offset 3.405
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50   -offset 12.5
 
+# M7 straps lie under the M9 straps and carry the M6 straps up. A stack from
+# M6 straight to M9 leaves M7 pads as wide as the M9 strap, above the
+# layer's 0.64 um width limit, so the M7 straps stay at 0.544 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 24.456 -pitch 50 -offset 12.5
+
 # Vias
 # Above M6, pdngen's default cut arrays break the cut spacing of V6 and V8,
-# so the stacks from M6 and M8 to M9 get a wider cut pitch.
+# so those connections get a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # =============================================================================
