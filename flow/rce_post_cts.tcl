@@ -49,7 +49,9 @@ foreach name $::rce_sram_clock_pins {
   set leaf   [[lindex $best 1] getFirstOutput]
   set source [[[$leaf getInst] findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] ${name}_clock]
+  # The buffer and its net take different names, or the netlist cannot be
+  # read back.
+  set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] ${name}_clock_buffer]
   set net    [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source

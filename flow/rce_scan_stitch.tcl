@@ -166,6 +166,7 @@ proc rce_clusters {items limit} {
 }
 
 # A buffer at the mean place of each cluster drives it.
+# Buffers and nets take different names, or the netlist cannot be read back.
 proc rce_drive {clusters master prefix} {
   set block   [ord::get_db_block]
   set drivers {}
@@ -173,7 +174,7 @@ proc rce_drive {clusters master prefix} {
   foreach cluster $clusters {
     set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / double([llength $cluster]))}]
-    set buffer [rce_add_cell $master ${prefix}_$index $x $y]
+    set buffer [rce_add_cell $master ${prefix}_buffer_$index $x $y]
     set net    [odb::dbNet_create $block ${prefix}_$index]
     [$buffer findITerm Y] connect $net
     foreach item $cluster { [lindex $item 0] connect $net }
