@@ -1517,10 +1517,11 @@ module rce_tb;
           sb.fail($sformatf("random draw %0d of pipe %0d won only %0d lookups", k - EXITS, p, sb.slot_wins[p][k]));
       end
 
-    // Mixed traffic over random global ports
-    global_ports = {rng.next(), rng.next()} & {rng.next(), rng.next()};
-    nonmin_bias  = rng.below(8);
-    random_hops  = 1 + rng.below(3);
+    // Mixed traffic over random global and terminal ports
+    global_ports  = {rng.next(), rng.next()} & {rng.next(), rng.next()};
+    terminal_base = rng.below(64);
+    nonmin_bias   = rng.below(8);
+    random_hops   = 1 + rng.below(3);
     write_assignment();
     wait_config();
     quiet_seed_write(rng.next());
@@ -1587,6 +1588,165 @@ module rce_tb;
     end
     reg_write(REG_CTRL, 1);
     wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Run: one local hop per group
+  // ===========================================================================
+
+  // Routers 1, 2 and 3 of group 5 each reach group 9 over their own global
+  // port 48 in 2 hops, or over a local port to one of the other two in 3.
+  // At every router of the group, port 24+k is the local link to router k.
+  localparam int LOOP_GROUP = 9;
+  localparam int LOOP_EXIT  = 48;
+
+  function automatic int link_to(int router);
+    return 24 + router;
+  endfunction
+
+  function automatic int engine_port_of(int switch_port);
+    return switch_port - 16 * engine_base;
+  endfunction
+
+  // Global port first, then the links to the next router of the three and to
+  // the one after it
+  function automatic bit [63:0] loop_entry(int router, bit [8:0] exit4 = '0, bit [8:0] exit5 = '0);
+    int next;
+    next = router % 3 + 1;
+    return entry_of(exit_field(LOOP_EXIT, 1'b1, 2), exit_field(link_to(next), 1'b1, 3),
+                    exit_field(link_to(next % 3 + 1), 1'b1, 3), '0, exit4, exit5);
+  endfunction
+
+  task automatic run_local_hop();
+    int        from_local;
+    int        from_global;
+    int        from_terminal;
+    int        judged;
+
+    // Engine ports 0 to 7 are terminal ports, 8 to 13 local links and 14 and
+    // 15 global links.
+    default_assignment();
+    home_router   = 1;
+    terminal_base = 8;
+    global_ports  = 64'h00FF_0000_C000_0000;
+    random_hops   = 0;
+    standard_setup(8);
+    status_all(1'b1, 0, 7);
+    set_status(LOOP_EXIT, 1'b1, 15, 0);
+    from_local    = engine_port_of(link_to(1));
+    from_global   = engine_port_of(30);
+    from_terminal = 3;
+
+    // The packet enters router 1 from a terminal port on VC 0 and is traced
+    // through the routers that the responses send it to.
+    begin
+      int router;
+      int arrival;
+      int cur_vc;
+      bit [3:0] visited [4];
+      router  = 1;
+      arrival = 0;
+      cur_vc  = 0;
+      foreach (visited[r])
+        visited[r] = 4'b0000;
+      for (int hop = 0; hop < 6; hop++) begin
+        bit [15:0] response;
+        int        next;
+        visited[router][cur_vc] = 1'b1;
+        route_write(LOOP_GROUP, loop_entry(router));
+        wait_config();
+        if (hop == 0)
+          expect_route("loop, the source takes its local hop", arrival, request_word(LOOP_GROUP, 0, 0, cur_vc),
+                       link_to(2), cur_vc);
+        else
+          expect_route($sformatf("loop, router %0d from a local port", router), arrival,
+                       request_word(LOOP_GROUP, 0, 0, cur_vc), LOOP_EXIT, cur_vc + 1);
+        response = sb.last_response[arrival];
+        if (response[5:0] == 6'(LOOP_EXIT))
+          break;
+        next = int'(response[5:0]) - link_to(0);
+        if (next < 1 || next > 3 || next == router) begin
+          sb.fail($sformatf("local_hop: router %0d answers port %0d, neither its global port nor a link of the case",
+                            router, response[5:0]));
+          break;
+        end
+        arrival = engine_port_of(link_to(router));
+        cur_vc  = response[7:6];
+        if (visited[next][cur_vc]) begin
+          sb.fail($sformatf("local_hop: the packet comes back to router %0d on VC %0d, a loop of local hops", next,
+                            cur_vc));
+          break;
+        end
+        router = next;
+      end
+    end
+
+    // Router 2: every VC, and the ports that may take a local hop
+    route_write(LOOP_GROUP, loop_entry(2));
+    wait_config();
+    expect_route("local port, cur_vc 1", from_local, request_word(LOOP_GROUP, 0, 0, 1), LOOP_EXIT, 2);
+    expect_route("local port, cur_vc 2", from_local, request_word(LOOP_GROUP, 0, 0, 2), LOOP_EXIT, 3);
+    expect_no_route("local port, global window closed at cur_vc 3", from_local, request_word(LOOP_GROUP, 0, 0, 3));
+    expect_route("global port takes a local hop", from_global, request_word(LOOP_GROUP, 0, 0, 1), link_to(3), 1);
+    expect_route("terminal transit takes a local hop", from_terminal, request_word(LOOP_GROUP, 0, 0, 1), link_to(3), 1);
+    expect_route("local port to its own group", from_local, request_word(home_group, 7, 0, 1), 39, -1);
+
+    // Detour with the global port dead or excluded: a local non-minimal exit
+    // is passed over for a global one
+    route_write(LOOP_GROUP, loop_entry(2, exit_field(link_to(3), 1'b1, 3), exit_field(49, 1'b1, 3)));
+    wait_config();
+    expect_route("reroute around the global port", from_local, request_word(LOOP_GROUP, 0, 0, 1, 1'b1, LOOP_EXIT),
+                 49, 2);
+    set_status(LOOP_EXIT, 1'b0, 0, 7);
+    expect_route("detour at cur_vc 0", from_local, request_word(LOOP_GROUP, 0, 0, 0), 49, 1);
+    expect_route("detour at cur_vc 1", from_local, request_word(LOOP_GROUP, 0, 0, 1), 49, 2);
+    expect_no_route("no detour at cur_vc 2", from_local, request_word(LOOP_GROUP, 0, 0, 2));
+    expect_route("global port, minimal local hop", from_global, request_word(LOOP_GROUP, 0, 0, 1), link_to(3), 1);
+    set_status(49, 1'b0, 0, 7);
+    expect_no_route("only local exits alive", from_local, request_word(LOOP_GROUP, 0, 0, 1));
+    set_routing(nonmin_bias, 2);
+    for (int n = 0; n < 8; n++)
+      expect_route("random global detour", from_local, request_word(LOOP_GROUP, n, n, n % 2), -1, -1);
+    set_routing(nonmin_bias, 0);
+    status_all(1'b1, 0, 7);
+    set_status(LOOP_EXIT, 1'b1, 15, 0);
+
+    // The rule follows the arrival port's kind in the registers
+    global_ports[link_to(1)] = 1'b1;
+    reg_write(REG_GLOBAL_LO, global_ports[31:0]);
+    wait_config();
+    expect_route("arrival port made global", from_local, request_word(LOOP_GROUP, 0, 0, 1), link_to(3), 1);
+    global_ports[link_to(1)] = 1'b0;
+    reg_write(REG_GLOBAL_LO, global_ports[31:0]);
+    set_terminal(24);
+    expect_route("arrival port made terminal", from_local, request_word(LOOP_GROUP, 0, 0, 1), link_to(3), 1);
+    set_terminal(terminal_base);
+    expect_route("arrival port local again", from_local, request_word(LOOP_GROUP, 0, 0, 1), LOOP_EXIT, 2);
+
+    // Random traffic from every kind of port, with the arrival ports' kinds
+    // changed under traffic
+    judged = sb.local_hops;
+    set_routing(nonmin_bias, 2);
+    status_all(1'b1, 2, 5);
+    for (int n = 0; n < 1600; n++) begin
+      for (int i = 0; i < ENGINE_PORTS; i++)
+        if ((cycle + i) % 4 == 0)
+          tile_queue[i].push_back(random_request());
+      churn_status(4, 8);
+      case (n)
+        400:  reg_write(REG_TERMINAL, 0);
+        700:  reg_write(REG_GLOBAL_LO, 32'h0F00_0000);
+        1000: reg_write(REG_TERMINAL, terminal_base);
+        1300: reg_write(REG_GLOBAL_LO, global_ports[31:0]);
+        default: ;
+      endcase
+      @(tick);
+    end
+    wait_quiet();
+    cases++;
+    if (sb.local_hops - judged < 1000)
+      sb.fail($sformatf("local_hop: only %0d responses from local ports judged in random traffic",
+                        sb.local_hops - judged));
   endtask
 
   // ===========================================================================
@@ -1658,6 +1818,7 @@ module rce_tb;
       "tables":     run_tables();
       "random":     run_random();
       "mix":        run_mix();
+      "local_hop":  run_local_hop();
       default:      sb.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

@@ -156,6 +156,7 @@ package rce_tb_pkg;
     int            slot_wins [PIPES][SLOTS];
     response_log_t response_log [LOG_SIZE];
     int            log_count;
+    int            local_hops;
 
     // Windows of configuration effects
     table_op_t       table_ops [$];
@@ -207,6 +208,7 @@ package rce_tb_pkg;
       next_op_id     = 0;
       packets        = 0;
       log_count      = 0;
+      local_hops     = 0;
       total_responses  = 0;
       checked_routes   = 0;
       unchecked_routes = 0;
@@ -806,6 +808,7 @@ package rce_tb_pkg;
 
       settings_at(g, possible);
       status = reduced[g % HISTORY];
+      check_local_hop(port, g, request, possible, observed);
 
       if (possible.size() == 1)
         judge_lookup(port, pipe, request, possible[0], status, g, observed);
@@ -988,6 +991,34 @@ package rce_tb_pkg;
       age_samples++;
       if (youngest > max_age)
         max_age = youngest;
+    endfunction
+
+    // =========================================================================
+    // One local hop per group
+    // =========================================================================
+
+    // A request that came from another router of the group, outside its
+    // destination group, leaves on a global port or gets no route. Inside a
+    // register window it is judged only when every possible setting agrees.
+    function void check_local_hop(int port, int g, request_t request, settings_t possible [$], bit [15:0] observed);
+      bit [5:0] out_port;
+      bit [5:0] own;
+      out_port = observed[5:0];
+      foreach (possible[n]) begin
+        bit terminal_in;
+        own         = {possible[n].engine_base, 4'(port)};
+        terminal_in = 6'(own - possible[n].terminal_base) < 6'd16;
+        if (possible[n].global_ports[own] || terminal_in || request.dst_group == possible[n].group)
+          return;
+      end
+      local_hops++;
+      foreach (possible[n]) begin
+        own = {possible[n].engine_base, 4'(port)};
+        if (out_port == own || possible[n].global_ports[out_port])
+          return;
+      end
+      fail($sformatf("port %0d grant %0d: request %h came from another router of the group and leaves for group %0d on port %0d, which is not global",
+                     port, g, pack_request(request), request.dst_group, out_port));
     endfunction
 
     // =========================================================================
