@@ -12,6 +12,10 @@ package rce_model;
 
   localparam logic [31:0] ENGINE_ID_ORDERED = 32'h5243_0101;
 
+  // Down-bit registers of the final drop, outside the base revision's map
+  localparam int DOWN_LO_ADDRESS = 'h09;
+  localparam int DOWN_HI_ADDRESS = 'h0A;
+
   // ===========================================================================
   // Fields and records
   // ===========================================================================
@@ -207,6 +211,8 @@ package rce_model;
     outcome_t  outcome;
     bit [5:0]  own;
     bit [63:0] excluded;
+    bit        terminal_in;
+    bit        local_in;
     bit        source;
     bit [5:0]  port   [SLOTS];
     bit [1:0]  hops   [SLOTS];
@@ -224,8 +230,10 @@ package rce_model;
     excluded[own] = 1'b1;
     if (request.reroute)
       excluded[request.dead_port] = 1'b1;
-    source  = (((int'(own) - int'(settings.terminal_base)) & 63) < 16) && (request.cur_vc == 2'd0);
-    ordered = ordered_rules && request.ordered;
+    terminal_in = ((int'(own) - int'(settings.terminal_base)) & 63) < 16;
+    local_in    = !terminal_in && !settings.global_ports[own];
+    source      = terminal_in && (request.cur_vc == 2'd0);
+    ordered     = ordered_rules && request.ordered;
 
     outcome.out_port     = own;
     outcome.vc           = request.cur_vc;
@@ -265,7 +273,8 @@ package rce_model;
     if (!entry[ENTRY_VALID] || outcome.parity_error)
       return outcome;
 
-    // Table slots
+    // Table slots. A request from another router of the group has made its
+    // local hop here, so only global ports are left to it.
     for (int k = 0; k < EXITS; k++) begin
       bit [8:0] field;
       field   = entry[EXIT_BITS*k +: EXIT_BITS];
@@ -273,7 +282,8 @@ package rce_model;
       hops[k] = field[EXIT_HOPS_LSB +: 2];
       usable[k] = (hops[k] != 2'd0) && field[EXIT_ALIVE] && status.alive[port[k]]
                   && !excluded[port[k]]
-                  && !(settings.global_ports[port[k]] && request.cur_vc == 2'd3);
+                  && !(settings.global_ports[port[k]] && request.cur_vc == 2'd3)
+                  && (settings.global_ports[port[k]] || !local_in);
     end
 
     // Random slots

@@ -770,7 +770,7 @@ module rce_tb;
     bit [31:0] value;
     bit [31:0] identity;
     int        address [$];
-    int        outside [5] = '{16'h09, 16'h0E, 16'h10, 16'h100, 16'hFFFF};
+    int        outside [6] = '{DOWN_LO_ADDRESS, DOWN_HI_ADDRESS, 16'h0E, 16'h10, 16'h100, 16'hFFFF};
     int        groups [7]  = '{0, 1, 200, 255, 256, 300, 511};
 
     answer_ready_percent = 45;
@@ -1139,7 +1139,12 @@ module rce_tb;
     wait_config();
     set_status(40, 1'b0, 0, 7);
     set_status(41, 1'b0, 0, 7);
+    // With the terminal ports at 48, port 21 is a local link until GLOBAL_LO
+    // names it
     set_terminal(48);
+    expect_route("detour from a local port passes over a local exit", 5, request_word(104, 0, 0, 0), 46, 1);
+    reg_write(REG_GLOBAL_LO, 32'h0020_0000);
+    wait_config();
     expect_route("detour at cur_vc 0", 5, request_word(104, 0, 0, 0), 33, 0);
     expect_route("detour at cur_vc 1", 5, request_word(104, 0, 0, 1), 33, 1);
     expect_no_route("no detour at cur_vc 2", 5, request_word(104, 0, 0, 2));
@@ -1148,6 +1153,7 @@ module rce_tb;
     expect_route("global detour", 5, request_word(104, 0, 0, 1), 46, 2);
     set_status(40, 1'b1, 0, 7);
     expect_route("minimal back", 5, request_word(104, 0, 0, 1), 40, 2);
+    reg_write(REG_GLOBAL_LO, global_ports[31:0]);
     set_terminal(16);
     status_all(1'b1, 0, 7);
 

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 --- a/tb/rce_model.sv
 +++ b/tb/rce_model.sv
-@@ -354,7 +354,7 @@
+@@ -364,7 +364,7 @@
    function automatic bit [31:0] register_reset(int address);
      case (address)
        REG_SEED: return SEED_RESET;
@@ -12,7 +12,7 @@
        default:  return 32'h0;
      endcase
    endfunction
-@@ -506,7 +506,7 @@
+@@ -516,7 +516,7 @@
      function new();
        registers = new();
        decoder   = new();
@@ -32,7 +32,7 @@
        sb.fail($sformatf("ID reads %h", identity));
  
      // Every writable register, all ones and then a random value
-@@ -1590,6 +1590,310 @@
+@@ -1756,6 +1756,310 @@
    endtask
  
    // ===========================================================================
@@ -343,17 +343,17 @@
    // Main
    // ===========================================================================
  
-@@ -1658,6 +1962,7 @@
-       "tables":     run_tables();
+@@ -1825,6 +2129,7 @@
        "random":     run_random();
        "mix":        run_mix();
+       "local_hop":  run_local_hop();
 +      "ordered":    run_ordered();
        default:      sb.fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
 --- a/tb/rce_tb_pkg.sv
 +++ b/tb/rce_tb_pkg.sv
-@@ -372,13 +372,12 @@
+@@ -374,13 +374,12 @@
          fail($sformatf("cfg_out_last %0d, expected %0d, on answer word %h", record.cfg_out_last, word.last, data));
  
        if (word.identity && !identity_known) begin
