@@ -52,7 +52,7 @@
       "+test=tables +seed=7 +verilator+rand+reset+1",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10",
+      "+test=local_hop +seed=10",
       "+test=mix +seed=11",
       "+test=mix +seed=12"
     ]
