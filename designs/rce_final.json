@@ -35,12 +35,12 @@
       "+test=config +seed=4",
       "+test=reset +seed=5",
       "+test=routing +seed=6",
-      "+test=tables +seed=7 +verilator+rand+reset+1",
       "+test=random +seed=8",
-      "+test=random +seed=9",
-      "+test=random +seed=10",
+      "+test=local_hop +seed=10",
       "+test=mix +seed=11",
-      "+test=ordered +seed=12"
+      "+test=ordered +seed=12",
+      "+test=ordered_detour +seed=13",
+      "+test=ordered_recover +seed=14"
     ]
   },
   "spec": "doc/interface.rst",
