@@ -12,9 +12,12 @@ Route-Compute Engine: Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below was shown with a
-failing case, and the plan was changed before any RTL was written. The last
-column names the bench run or flow run that covers it. Bench runs are named
-by their ``+test`` argument.
+failing case, and the plan was changed before any RTL was written. Findings
+R9 to R11 come from a second review of the plan, made after the RTL of the
+base revision and of the final drop existed, and each of them was shown
+failing on that RTL by the bench run that covers it. The last column names
+the bench run or flow run that covers a finding. Bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +102,38 @@ by their ``+test`` argument.
        that band free.
      - Global-route congestion of the placed runs (run records
        ``place_first`` and ``place_outline``)
+   * - R9
+     - Routers A, B and C of one group each list their own global link to
+       group G (2 hops) and their links to the other two (3 hops) as
+       minimal exits. With the global links busy and the local links idle,
+       a packet goes from A to B to C and back to A on VC 0, and the group
+       deadlocks once the buffers of the loop fill.
+     - Serious
+     - Outside its destination group, a request that arrived on a local
+       port may leave only on a global port, so each packet makes at most
+       one local hop per group and VC.
+     - ``test=local_hop``, and a check of every response in every run
+   * - R10
+     - Final drop. A gateway's only minimal exit to a group is its own
+       global link. When the link dies, the ordered packets of one flow take
+       the detour with the lowest score, so consecutive packets leave on
+       different exits and can overtake one another.
+     - Serious
+     - The ordered detour follows the hash alone: table slot 4+h[0], then
+       5-h[0], then the first open global port from a start given by the
+       hash.
+     - ``test=ordered_detour`` of the final drop, and the flow check of
+       every run of the final drop
+   * - R11
+     - Final drop. A flow on hash slot 1 moves to slot 2 when the exit of
+       slot 1 dies. The exit comes back and the flow returns to it at once,
+       ahead of its packets still queued on slot 2.
+     - Serious
+     - A down bit per port, set by a dead status or by a reroute and cleared
+       only by software, keeps ordered flows off the exit until they have
+       drained.
+     - ``test=ordered_recover`` of the final drop, and the flow check of
+       every run of the final drop
 
 2. Note on static IR drop
 =========================

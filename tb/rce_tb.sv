@@ -1600,9 +1600,9 @@ module rce_tb;
   // Run: one local hop per group
   // ===========================================================================
 
-  // Routers 1, 2 and 3 of group 5 each reach group 9 over their own global
-  // port 48 in 2 hops, or over a local port to one of the other two in 3.
-  // At every router of the group, port 24+k is the local link to router k.
+  // R9: routers 1, 2 and 3 of group 5 each reach group 9 over their own
+  // global port 48 in 2 hops, or over a local port to one of the other two in
+  // 3. At every router of the group, port 24+k is the local link to router k.
   localparam int LOOP_GROUP = 9;
   localparam int LOOP_EXIT  = 48;
 
