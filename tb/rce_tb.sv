@@ -1624,10 +1624,10 @@ module rce_tb;
   endfunction
 
   task automatic run_local_hop();
-    int        from_local;
-    int        from_global;
-    int        from_terminal;
-    int        judged;
+    int from_local;
+    int from_global;
+    int from_terminal;
+    int judged;
 
     // Engine ports 0 to 7 are terminal ports, 8 to 13 local links and 14 and
     // 15 global links.
@@ -1646,9 +1646,9 @@ module rce_tb;
     // The packet enters router 1 from a terminal port on VC 0 and is traced
     // through the routers that the responses send it to.
     begin
-      int router;
-      int arrival;
-      int cur_vc;
+      int       router;
+      int       arrival;
+      int       cur_vc;
       bit [3:0] visited [4];
       router  = 1;
       arrival = 0;
