@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 BUILD       ?= build/rce
-NUM_CORES   ?= 4
+NUM_CORES   ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
@@ -54,6 +54,7 @@ $(BUILD)/final/inputs.sha: $(BUILD)/route/rce.odb FORCE
 
 include tools/flow.mk
 include tools/reset_x.mk
+include tools/scan_shift.mk
 include eco/final_drop.mk
 
 # =============================================================================
@@ -144,6 +145,77 @@ congestion: $(BUILD)/place/rce.odb $(BUILD)/route/rce.odb
 
 timing: $(BUILD)/final/rce.odb
 	$(SIGNOFF) run signoff/rce.toml --only slack,electrical,clocks --out build/signoff/rce-timing -j $(NUM_CORES)
+
+# =============================================================================
+# Sign-off and the checks that it does not make
+# =============================================================================
+
+SIGNOFF_OUT := build/signoff/rce
+CORNERS     := SS TT FF
+PORT_CLOCKS  = FINAL_DEF=$(BUILD)/final/rce.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics SDC=constraints/rce_func.sdc \
+               $(OPENROAD) -exit -no_init scripts/check_port_clocks.tcl
+
+OWN_CHECKS  := netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
+               vt-share vt-share-fails ir-drop ir-drop-fails reset-x reset-x-fails
+
+.PHONY: signoff own-checks $(OWN_CHECKS)
+
+# The whole command runs first, and the checks read its parasitics and
+# figures. An open or failed verdict does not stop them.
+signoff: $(BUILD)/final/rce.odb
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/rce.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce.log 2>&1; \
+	  echo $$? > build/signoff/rce.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce.log
+	$(MAKE) -k own-checks; checks=$$?; test $$checks -eq 0 && test "$$(cat build/signoff/rce.status)" = 0
+
+own-checks: $(OWN_CHECKS)
+
+# A netlist with an instance named as a net cannot be read back.
+netlist-names: $(BUILD)/final/rce.odb
+	python3 scripts/check_netlist_names.py $(BUILD)/final/rce.v
+
+netlist-names-fails: $(BUILD)/final/rce.odb
+	sed -f tests/cases/netlist_names/root_as_net.sed $(BUILD)/final/rce.v > $(BUILD)/final/root_as_net.v
+	! cmp -s $(BUILD)/final/rce.v $(BUILD)/final/root_as_net.v
+	@if python3 scripts/check_netlist_names.py $(BUILD)/final/root_as_net.v > $(BUILD)/final/root_as_net.log 2>&1; then \
+	  echo "the name check passed a buffer named as its net"; exit 1; fi
+	grep -m1 '^FAIL: .*scan_en_root_0' $(BUILD)/final/root_as_net.log
+
+# Clock arrival at the port registers, one corner a run
+port-clocks:
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "no parasitics in $(SIGNOFF_OUT): run make signoff"; exit 1; }
+	@status=0; for corner in $(CORNERS); do \
+	  CORNER=$$corner $(PORT_CLOCKS) > $(BUILD)/port_clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|no clock)' $(BUILD)/port_clocks_$$corner.log; \
+	done; exit $$status
+
+# The check must fail with the clock leaf of one request register built
+# from a delay cell.
+port-clocks-fails:
+	@if CORNER=SS CASE=tests/cases/port_clocks/late_register.tcl $(PORT_CLOCKS) > $(BUILD)/port_clocks_late.log 2>&1; then \
+	  echo "the port clock check passed a late register"; exit 1; fi
+	grep -m1 -E '^FAIL: SS: .* port registers' $(BUILD)/port_clocks_late.log
+
+# Threshold-voltage share of the routed cells
+vt-share: $(BUILD)/final/rce.odb
+	python3 scripts/vt_share.py $(BUILD)/final/rce.def
+
+vt-share-fails: $(BUILD)/final/rce.odb
+	sed -f tests/cases/vt_share/all_slvt.sed $(BUILD)/final/rce.def > $(BUILD)/final/all_slvt.def
+	@if python3 scripts/vt_share.py $(BUILD)/final/all_slvt.def > $(BUILD)/final/all_slvt.log 2>&1; then \
+	  echo "the Vt share check passed a layout of SLVT cells"; exit 1; fi
+	grep -m1 '^FAIL: .* SLVT' $(BUILD)/final/all_slvt.log
+
+# Static IR drop of each rail, from the voltages of the sign-off run
+ir-drop:
+	python3 scripts/ir_drop.py $(SIGNOFF_OUT)/ir signoff/rce.limits.toml
+
+# The check must fail on a copy of the results without the ground rail.
+ir-drop-fails:
+	rm -rf $(BUILD)/ir_cases && tests/cases/ir_drop/no_ground.sh $(SIGNOFF_OUT)/ir $(BUILD)/ir_cases
+	@if python3 scripts/ir_drop.py $(BUILD)/ir_cases signoff/rce.limits.toml > $(BUILD)/ir_cases.log 2>&1; then \
+	  echo "the IR-drop check passed results without VSS"; exit 1; fi
+	grep -m1 '^FAIL: VSS: .* is missing' $(BUILD)/ir_cases.log
 
 # =============================================================================
 # CI

@@ -1,0 +1,3 @@
+# Chain 3 one flop shorter than the layout built it
+$1 == "chain" && $2 == 3 { $3 = $3 - 1 }
+{ print }
