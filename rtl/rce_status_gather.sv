@@ -66,6 +66,7 @@ module rce_status_gather
   logic                                    entry_good;
   logic                                    route_on;
   logic                                    terminal_in;
+  logic                                    local_in;
   logic                                    source;
   logic [SLOTS-1:0]                        slot_usable;
   logic [SLOTS-1:0][SCORE_BITS-1:0]        slot_score;
@@ -122,8 +123,9 @@ module rce_status_gather
   assign entry_good = lookup_entry[ENTRY_VALID] & ~parity_bad;
   assign route_on   = entry_good & ~lookup_in_group;
 
-  // Source router
+  // Source router, or arrival on a local link
   assign terminal_in = PORT_BITS'(own_port - terminal_base) < PORT_BITS'(16);
+  assign local_in    = ~terminal_in & ~global_mask[own_port];
   assign source      = terminal_in & (lookup_cur_vc == 2'd0);
 
   // Table slots, with the in-group candidate in slot 0
@@ -170,7 +172,11 @@ module rce_status_gather
       assign window_empty = 1'b0;
     end
 
-    assign exit_usable = route_on & (hops != 2'd0) & exit_field[EXIT_ALIVE] & port_open & ~window_empty;
+    // After its local hop a request leaves the group on a global port. The
+    // in-group candidate does not take this term, so the destination group
+    // keeps its one local hop.
+    assign exit_usable = route_on & (hops != 2'd0) & exit_field[EXIT_ALIVE] & port_open & ~window_empty
+                       & (port_global | ~local_in);
 
     if (slot == 0) begin : g_candidate_usable
       assign slot_usable[slot] = lookup_in_group ? candidate_found & port_open : exit_usable;
