@@ -226,7 +226,7 @@
    output logic [7:0]                              select_tag,
    output logic                                    select_in_group,
    output logic                                    select_source,
-@@ -213,6 +217,8 @@
+@@ -219,6 +223,8 @@
    always_ff @(posedge stage_clock) begin
      select_port      <= lookup_port;
      select_cur_vc    <= lookup_cur_vc;
