@@ -1,6 +1,191 @@
 # -----------------------------------------------------------------------------
 # rtl.patch : ordered-delivery class of the final drop
 # -----------------------------------------------------------------------------
+--- a/rtl/rce.sv
++++ b/rtl/rce.sv
+@@ -44,6 +44,12 @@
+   logic                                seed_load;
+   logic                                parity_error;
+ 
++  // Down latch
++  logic [SWITCH_PORTS-1:0]             port_alive;
++  logic [SWITCH_PORTS-1:0]             down_ports;
++  logic [PIPES-1:0]                    pipe_reroute_valid;
++  logic [PIPES*PORT_BITS-1:0]          pipe_reroute_port;
++
+   // Table bus
+   logic                                table_request;
+   logic                                table_write;
+@@ -107,6 +113,10 @@
+     .seed                (seed),
+     .seed_load           (seed_load),
+     .parity_error        (parity_error),
++    .port_alive          (port_alive),
++    .reroute_valid       (pipe_reroute_valid),
++    .reroute_port        (pipe_reroute_port),
++    .down_ports          (down_ports),
+     .table_request       (table_request),
+     .table_write         (table_write),
+     .table_local         (table_local),
+@@ -121,6 +131,10 @@
+   assign table_read_data = pipe_table_read_data[table_pipe];
+   assign parity_error    = |pipe_parity_error;
+ 
++  for (genvar j = 0; j < SWITCH_PORTS; j++) begin : g_port_alive
++    assign port_alive[j] = status_bus[STATUS_BITS*j + STATUS_ALIVE];
++  end
++
+   // ---------------------------------------------------------------------------
+   // Ports
+   // ---------------------------------------------------------------------------
+@@ -186,7 +200,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[0]),
+-    .parity_error      (pipe_parity_error[0])
++    .parity_error      (pipe_parity_error[0]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[0]),
++    .reroute_port      (pipe_reroute_port[5:0])
+   );
+ 
+   rce_pipe #(
+@@ -220,7 +237,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[1]),
+-    .parity_error      (pipe_parity_error[1])
++    .parity_error      (pipe_parity_error[1]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[1]),
++    .reroute_port      (pipe_reroute_port[11:6])
+   );
+ 
+   rce_pipe #(
+@@ -254,7 +274,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[2]),
+-    .parity_error      (pipe_parity_error[2])
++    .parity_error      (pipe_parity_error[2]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[2]),
++    .reroute_port      (pipe_reroute_port[17:12])
+   );
+ 
+   rce_pipe #(
+@@ -288,7 +311,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[3]),
+-    .parity_error      (pipe_parity_error[3])
++    .parity_error      (pipe_parity_error[3]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[3]),
++    .reroute_port      (pipe_reroute_port[23:18])
+   );
+ 
+ endmodule
+--- a/rtl/rce_config.sv
++++ b/rtl/rce_config.sv
+@@ -31,6 +31,12 @@
+   output logic        seed_load,
+   input  logic        parity_error,
+ 
++  // Down latch
++  input  logic [63:0] port_alive,
++  input  logic [3:0]  reroute_valid,
++  input  logic [23:0] reroute_port,
++  output logic [63:0] down_ports,
++
+   // Table bus
+   output logic        table_request,
+   output logic        table_write,
+@@ -125,6 +131,14 @@
+   logic        ctrl_enable_next;
+   logic        parity_flag;
+ 
++  // Down latch
++  logic        down_low_write;
++  logic        down_high_write;
++  logic [2:0]  low_clear_pending;
++  logic [2:0]  high_clear_pending;
++  logic [63:0] down_clear;
++  logic [63:0] down_set;
++
+   // Sweep
+   logic        sweep_active;
+   logic [7:0]  sweep_next_address;
+@@ -240,6 +254,8 @@
+       {8'h00, REG_GLOBAL_HI},
+       {8'h00, REG_ROUTING},
+       {8'h00, REG_SEED},
++      {8'h00, REG_DOWN_LO},
++      {8'h00, REG_DOWN_HI},
+       {8'h00, REG_ID}: register_mapped = 1'b1;
+       default:         register_mapped = 1'b0;
+     endcase
+@@ -395,6 +411,8 @@
+   assign routing_write     = register_write & (address[7:0] == REG_ROUTING);
+   assign seed_write        = register_write & (address[7:0] == REG_SEED);
+   assign status_clear      = register_write & (address[7:0] == REG_STATUS) & packet_low[1];
++  assign down_low_write    = register_write & (address[7:0] == REG_DOWN_LO);
++  assign down_high_write   = register_write & (address[7:0] == REG_DOWN_HI);
+ 
+   // CTRL
+   rce_clock_gate u_ctrl_gate (
+@@ -540,6 +558,42 @@
+     end
+   end
+ 
++  // DOWN_LO and DOWN_HI
++  // A clear is applied three cycles after the commit, in cycle t+6 of a write
++  // whose data word came in cycle t, so that it takes effect inside the
++  // register-write window. packet_low still holds the mask in that cycle,
++  // because the next packet's data word comes in cycle t+6 at the earliest.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      low_clear_pending  <= '0;
++      high_clear_pending <= '0;
++    end else begin
++      low_clear_pending  <= {low_clear_pending[1:0], down_low_write};
++      high_clear_pending <= {high_clear_pending[1:0], down_high_write};
++    end
++  end
++
++  assign down_clear = {high_clear_pending[2] ? packet_low : 32'd0, low_clear_pending[2] ? packet_low : 32'd0};
++
++  // Ports dead in the status, and the dead port of every granted re-issue.
++  // Both come a cycle after their event, so a lookup sees in its table
++  // stage exactly the events of the cycles before its grant.
++  always_comb begin
++    down_set = ~port_alive;
++    for (int pipe = 0; pipe < PIPES; pipe++) begin
++      down_set = down_set | (reroute_valid[pipe] ? 64'd1 << reroute_port[PORT_BITS*pipe +: PORT_BITS] : 64'd0);
++    end
++  end
++
++  // A port set in the cycle of a clear stays down.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      down_ports <= '0;
++    end else begin
++      down_ports <= down_set | (down_ports & ~down_clear);
++    end
++  end
++
+   // Read mux
+   always_comb begin
+     case (address[7:0])
+@@ -552,6 +606,8 @@
+       REG_GLOBAL_HI: register_value = global_high;
+       REG_ROUTING:   register_value = {22'd0, random_hops, 2'd0, nonmin_bias};
+       REG_SEED:      register_value = seed;
++      REG_DOWN_LO:   register_value = down_ports[31:0];
++      REG_DOWN_HI:   register_value = down_ports[63:32];
+       REG_ID:        register_value = ENGINE_ID;
+       default:       register_value = '0;
+     endcase
 --- a/rtl/rce_intake.sv
 +++ b/rtl/rce_intake.sv
 @@ -36,6 +36,7 @@
@@ -21,7 +206,19 @@
      lookup_tag          <= request[REQ_TAG_LSB +: 8];
 --- a/rtl/rce_pipe.sv
 +++ b/rtl/rce_pipe.sv
-@@ -61,14 +61,23 @@
+@@ -34,7 +34,10 @@
+   input  logic [8:0]   table_address,
+   input  logic [63:0]  table_write_data,
+   output logic [63:0]  table_read_data,
+-  output logic         parity_error
++  output logic         parity_error,
++  input  logic [63:0]  down_ports,
++  output logic         reroute_valid,
++  output logic [5:0]   reroute_port
+ );
+ 
+   localparam int SLOTS      = MINIMAL_EXITS + NONMIN_CANDIDATES;
+@@ -61,14 +64,25 @@
    logic [4:0]                              lookup_dst_router;
    logic [3:0]                              lookup_dst_endpoint;
    logic [1:0]                              lookup_cur_vc;
@@ -35,6 +232,8 @@
 +  logic [1:0]                              endpoint_fold;
 +  logic [1:0]                              port_fold;
 +  logic [1:0]                              flow_hash;
++  logic                                    lookup_in_group;
++  logic [SWITCH_PORTS-1:0]                 lookup_down;
  
    // Gather stage
    logic                                    gather_valid;
@@ -45,7 +244,7 @@
    logic                                    gather_reroute;
    logic [PORT_BITS-1:0]                    gather_dead_port;
    logic [7:0]                              gather_tag;
-@@ -86,6 +95,8 @@
+@@ -86,6 +100,8 @@
    logic                                    select_valid;
    logic [1:0]                              select_port;
    logic [1:0]                              select_cur_vc;
@@ -54,7 +253,7 @@
    logic [7:0]                              select_tag;
    logic                                    select_in_group;
    logic                                    select_source;
-@@ -127,6 +138,7 @@
+@@ -127,6 +143,7 @@
      .lookup_dst_router   (lookup_dst_router),
      .lookup_dst_endpoint (lookup_dst_endpoint),
      .lookup_cur_vc       (lookup_cur_vc),
@@ -62,7 +261,7 @@
      .lookup_reroute      (lookup_reroute),
      .lookup_dead_port    (lookup_dead_port),
      .lookup_tag          (lookup_tag)
-@@ -167,6 +179,17 @@
+@@ -167,6 +184,25 @@
      .candidate_port      (candidate_port)
    );
  
@@ -77,10 +276,18 @@
 +  assign port_fold     = engine_port[1:0] ^ engine_port[3:2];
 +  assign flow_hash     = group_fold ^ router_fold ^ endpoint_fold ^ port_fold;
 +
++  // Down ports barred to an ordered lookup in another group
++  assign lookup_in_group = lookup_dst_group == my_group;
++  assign lookup_down     = (lookup_ordered & ~lookup_in_group) ? down_ports : '0;
++
++  // Down-latch events of the granted lookup
++  assign reroute_valid = lookup_valid & lookup_reroute;
++  assign reroute_port  = lookup_dead_port;
++
    // Request in the table stage
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -180,6 +203,8 @@
+@@ -180,10 +216,12 @@
    always_ff @(posedge clk) begin
      gather_port      <= lookup_port;
      gather_cur_vc    <= lookup_cur_vc;
@@ -89,7 +296,16 @@
      gather_reroute   <= lookup_reroute;
      gather_dead_port <= lookup_dead_port;
      gather_tag       <= lookup_tag;
-@@ -224,6 +249,8 @@
+-    gather_in_group  <= lookup_dst_group == my_group;
++    gather_in_group  <= lookup_in_group;
+   end
+ 
+   // Random exits
+@@ -221,9 +259,12 @@
+     .intake_port      (lookup_port),
+     .intake_reroute   (lookup_reroute),
+     .intake_dead_port (lookup_dead_port),
++    .intake_down      (lookup_down),
      .lookup_valid     (gather_valid),
      .lookup_port      (gather_port),
      .lookup_cur_vc    (gather_cur_vc),
@@ -98,7 +314,7 @@
      .lookup_reroute   (gather_reroute),
      .lookup_dead_port (gather_dead_port),
      .lookup_tag       (gather_tag),
-@@ -239,6 +266,8 @@
+@@ -239,6 +280,8 @@
      .select_valid     (select_valid),
      .select_port      (select_port),
      .select_cur_vc    (select_cur_vc),
@@ -107,7 +323,7 @@
      .select_tag       (select_tag),
      .select_in_group  (select_in_group),
      .select_source    (select_source),
-@@ -261,6 +290,8 @@
+@@ -261,6 +304,8 @@
      .select_valid     (select_valid),
      .select_port      (select_port),
      .select_cur_vc    (select_cur_vc),
@@ -116,7 +332,7 @@
      .select_tag       (select_tag),
      .select_source    (select_source),
      .select_usable    (select_usable),
-@@ -280,6 +311,7 @@
+@@ -280,6 +325,7 @@
      .rst             (rst),
      .select_valid    (select_valid),
      .select_in_group (select_in_group),
@@ -126,7 +342,12 @@
      .chosen_global   (chosen_global),
 --- a/rtl/rce_pkg.sv
 +++ b/rtl/rce_pkg.sv
-@@ -86,7 +86,7 @@
+@@ -83,10 +83,12 @@
+   localparam logic [7:0] REG_GLOBAL_HI  = 8'h06;
+   localparam logic [7:0] REG_ROUTING    = 8'h07;
+   localparam logic [7:0] REG_SEED       = 8'h08;
++  localparam logic [7:0] REG_DOWN_LO    = 8'h09;
++  localparam logic [7:0] REG_DOWN_HI    = 8'h0A;
    localparam logic [7:0] REG_ID         = 8'h0F;
  
    localparam logic [31:0] SEED_RESET    = 32'h0000_0001;
@@ -208,7 +429,12 @@
    // Chosen exit
 --- a/rtl/rce_status_gather.sv
 +++ b/rtl/rce_status_gather.sv
-@@ -28,6 +28,8 @@
+@@ -24,10 +24,13 @@
+   input  logic [1:0]                              intake_port,
+   input  logic                                    intake_reroute,
+   input  logic [PORT_BITS-1:0]                    intake_dead_port,
++  input  logic [SWITCH_PORTS-1:0]                 intake_down,
+ 
    input  logic                                    lookup_valid,
    input  logic [1:0]                              lookup_port,
    input  logic [1:0]                              lookup_cur_vc,
@@ -217,7 +443,7 @@
    input  logic                                    lookup_reroute,
    input  logic [PORT_BITS-1:0]                    lookup_dead_port,
    input  logic [7:0]                              lookup_tag,
-@@ -45,6 +47,8 @@
+@@ -45,6 +48,8 @@
    output logic                                    select_valid,
    output logic [1:0]                              select_port,
    output logic [1:0]                              select_cur_vc,
@@ -226,7 +452,43 @@
    output logic [7:0]                              select_tag,
    output logic                                    select_in_group,
    output logic                                    select_source,
-@@ -219,6 +223,8 @@
+@@ -57,6 +62,8 @@
+ 
+   logic [STATUS_BUS_BITS-1:0]              status_copy;
+   logic [SWITCH_PORTS-1:0]                 alive;
++  logic [SWITCH_PORTS-1:0]                 down;
++  logic [SWITCH_PORTS-1:0]                 alive_up;
+   logic [PORT_BITS-1:0]                    intake_own;
+   logic [SWITCH_PORTS-1:0]                 intake_own_hit;
+   logic [SWITCH_PORTS-1:0]                 intake_dead_hit;
+@@ -111,11 +118,16 @@
+   assign intake_own_hit  = SWITCH_PORTS'(1) << intake_own;
+   assign intake_dead_hit = intake_reroute ? SWITCH_PORTS'(1) << intake_dead_port : '0;
+ 
++  // The down ports of an ordered lookup are registered with it, both in
++  // the draw mask and on their own for the table slots, so that the down
++  // latch adds one gate to the alive gather and none to the draw path.
+   always_ff @(posedge clk) begin
+-    draw_allowed <= global_mask & ~intake_own_hit & ~intake_dead_hit;
++    draw_allowed <= global_mask & ~intake_own_hit & ~intake_dead_hit & ~intake_down;
++    down         <= intake_down;
+   end
+ 
+   assign qualify  = alive & draw_allowed;
++  assign alive_up = alive & ~down;
+   assign own_port = {engine_base, 2'(PIPE), lookup_port};
+ 
+   // Entry checks
+@@ -154,7 +166,7 @@
+ 
+     // One-hot gather
+     assign onehot      = SWITCH_PORTS'(1) << port;
+-    assign port_alive  = |(onehot & alive);
++    assign port_alive  = |(onehot & alive_up);
+     assign port_global = |(onehot & global_mask);
+     for (genvar position = 0; position < COST_BITS; position++) begin : g_cost
+       assign cost[position] = |(onehot & cost_plane[position]);
+@@ -219,6 +231,8 @@
    always_ff @(posedge stage_clock) begin
      select_port      <= lookup_port;
      select_cur_vc    <= lookup_cur_vc;
