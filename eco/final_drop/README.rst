@@ -10,11 +10,12 @@ Final Drop: Ordered Delivery
 1. Design
 =========
 
-The final drop adds the ordered-delivery class to the select stage of
+The final drop adds the ordered-delivery class and the down latch to
 ``rce`` and reports ID 0x5243_0101. Routing of unordered requests, the pins,
 the pipeline and the six-cycle latency are those of the base revision. The
-rules for ordered requests are given in the Interface Datasheet, section 8,
-and the failing case behind them in the Review, finding R6.
+rules for ordered requests and the down latch are given in the Interface
+Datasheet, section 8, and the failing case behind them in the Review,
+finding R6.
 
 The drop is held as two patches against the base revision. ``rtl.patch``
 changes the RTL and ``tb.patch`` the reference model and the bench. The
@@ -24,27 +25,59 @@ revision rebuilds unchanged.
 2. Operation
 ============
 
-The ``ordered`` request bit is registered by the intake and carried to the
-select stage with the lookup. The hash of destination and engine port is
-formed in the table stage from registered request fields and follows the
-lookup as two bits, so the select stage only picks the first eligible
-minimal slot from the hash slot on. The gather and select stages stay back
-to back, and no stage is added.
+The ``ordered`` request bit is registered by the intake and carried with the
+lookup. In the table stage each pipe forms the hash ``h`` and the scan start
+``d`` from registered request fields. ``h`` follows the lookup as two bits,
+so the select stage only picks the first eligible minimal slot from the hash
+slot on, or for a detour table slot ``4+h[0]``, then ``5-h[0]``, then the
+port scan.
 
-==========  =====================================  ==============================================
-Stage       Registers added in each pipe           Change
-==========  =====================================  ==============================================
-Intake      ``lookup_ordered``                     Ordered bit kept with the granted request
-Table       ``gather_ordered``, ``gather_hash``    Hash of group, router, endpoint and port
-Gather      ``select_ordered``, ``select_hash``    Carried beside the scores
-Select      None                                   Hash choice of the minimal exit, no weighing
-                                                   of non-minimal exits by load, and in the
-                                                   destination group VC ``cur_vc`` with the VC
-                                                   pointer held
-==========  =====================================  ==============================================
+The port scan is the first random draw run from ``d``. For an ordered lookup
+in the table stage the first draw's start registers load ``d`` in place of
+the LFSR bits, so no port finder is added. The LFSR itself is not touched
+and steps once in the gather stage of every lookup as before, and that step
+loads the start registers from the LFSR again for the next lookup.
 
-The configuration unit returns the new ID. Seven registers are added to each
-pipe, 28 in all.
+The down latch is a 64-bit register in the configuration unit. Each cycle it
+is set from the alive bits of the status bus, which hold the status of the
+previous cycle, and from the dead port of every pipe's lookup in the table
+stage with ``reroute`` set, which was granted in the previous cycle. A
+lookup granted in cycle ``g`` therefore finds in the latch in cycle ``g+1``
+exactly the events of the cycles before ``g``. A write of DOWN_LO or DOWN_HI
+whose data word is accepted in cycle ``t`` clears its bits at the edge that
+ends cycle ``t+6``, which is a clear taking effect in cycle ``t+5`` in the
+terms of the datasheet. A setting event of that cycle is merged at the same
+edge, so it wins over the clear.
+
+In its table stage each pipe masks the latch to zero unless the lookup is
+ordered and in another group, and registers it twice for the gather stage.
+One copy removes down ports from the alive gather of the table slots, and
+the other is folded into the mask of ports that a draw may take. The status
+to score path of the gather stage gains no logic, and the alive gather gains
+one gate. The stage registers added in each pipe are listed in the following
+table.
+
+==========  ======================================  =============================================
+Stage       Registers added in each pipe            Change
+==========  ======================================  =============================================
+Intake      ``lookup_ordered``                      Ordered bit kept with the granted request
+Table       ``gather_ordered``, ``gather_hash``,    Hash ``h``, scan start ``d`` into the first
+            ``down`` (64 bits)                      draw's start registers, down ports of an
+                                                    ordered lookup in another group
+Gather      ``select_ordered``, ``select_hash``     Down ports taken out of the table slots and
+                                                    the draws, first draw scans from ``d``
+Select      None                                    Hash choice of the minimal exit, the ordered
+                                                    detour, and in the destination group VC
+                                                    ``cur_vc`` with the VC pointer held
+==========  ======================================  =============================================
+
+Each pipe gains 71 registers and one clock gate for the start registers,
+284 registers in all. The configuration unit gains the 64-bit latch and two
+3-bit delay lines for the clears of DOWN_LO and DOWN_HI, 70 registers, and
+returns the new ID.
+
+The port scan needs a random draw, so the final drop is built with
+``NONMIN_CANDIDATES`` of 3 or more. The build uses 6.
 
 The reference model routes ordered requests by the same rules from reset
 on, and the bench fails any ID other than 0x5243_0101. The runs of the base

@@ -218,7 +218,7 @@
  );
  
    localparam int SLOTS      = MINIMAL_EXITS + NONMIN_CANDIDATES;
-@@ -61,14 +64,25 @@
+@@ -61,14 +64,26 @@
    logic [4:0]                              lookup_dst_router;
    logic [3:0]                              lookup_dst_endpoint;
    logic [1:0]                              lookup_cur_vc;
@@ -232,6 +232,7 @@
 +  logic [1:0]                              endpoint_fold;
 +  logic [1:0]                              port_fold;
 +  logic [1:0]                              flow_hash;
++  logic [PORT_BITS-1:0]                    flow_start;
 +  logic                                    lookup_in_group;
 +  logic [SWITCH_PORTS-1:0]                 lookup_down;
  
@@ -244,7 +245,7 @@
    logic                                    gather_reroute;
    logic [PORT_BITS-1:0]                    gather_dead_port;
    logic [7:0]                              gather_tag;
-@@ -86,6 +100,8 @@
+@@ -86,6 +101,8 @@
    logic                                    select_valid;
    logic [1:0]                              select_port;
    logic [1:0]                              select_cur_vc;
@@ -253,7 +254,7 @@
    logic [7:0]                              select_tag;
    logic                                    select_in_group;
    logic                                    select_source;
-@@ -127,6 +143,7 @@
+@@ -127,6 +144,7 @@
      .lookup_dst_router   (lookup_dst_router),
      .lookup_dst_endpoint (lookup_dst_endpoint),
      .lookup_cur_vc       (lookup_cur_vc),
@@ -261,7 +262,7 @@
      .lookup_reroute      (lookup_reroute),
      .lookup_dead_port    (lookup_dead_port),
      .lookup_tag          (lookup_tag)
-@@ -167,6 +184,25 @@
+@@ -167,6 +185,29 @@
      .candidate_port      (candidate_port)
    );
  
@@ -276,6 +277,10 @@
 +  assign port_fold     = engine_port[1:0] ^ engine_port[3:2];
 +  assign flow_hash     = group_fold ^ router_fold ^ endpoint_fold ^ port_fold;
 +
++  // Start of the ordered port scan
++  assign flow_start = lookup_dst_group[5:0] ^ {lookup_dst_group[8:6], lookup_dst_router[4:2]}
++                    ^ {lookup_dst_router[1:0], lookup_dst_endpoint} ^ {engine_port, 2'b00};
++
 +  // Down ports barred to an ordered lookup in another group
 +  assign lookup_in_group = lookup_dst_group == my_group;
 +  assign lookup_down     = (lookup_ordered & ~lookup_in_group) ? down_ports : '0;
@@ -287,7 +292,7 @@
    // Request in the table stage
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -180,10 +216,12 @@
+@@ -180,10 +221,12 @@
    always_ff @(posedge clk) begin
      gather_port      <= lookup_port;
      gather_cur_vc    <= lookup_cur_vc;
@@ -301,7 +306,16 @@
    end
  
    // Random exits
-@@ -221,9 +259,12 @@
+@@ -197,6 +240,8 @@
+     .seed       (seed),
+     .seed_load  (seed_load),
+     .step       (gather_valid),
++    .scan_load  (lookup_valid & lookup_ordered),
++    .scan_start (flow_start),
+     .qualify    (qualify),
+     .cost_plane (cost_plane),
+     .draw_found (draw_found),
+@@ -221,9 +266,12 @@
      .intake_port      (lookup_port),
      .intake_reroute   (lookup_reroute),
      .intake_dead_port (lookup_dead_port),
@@ -314,7 +328,7 @@
      .lookup_reroute   (gather_reroute),
      .lookup_dead_port (gather_dead_port),
      .lookup_tag       (gather_tag),
-@@ -239,6 +280,8 @@
+@@ -239,6 +287,8 @@
      .select_valid     (select_valid),
      .select_port      (select_port),
      .select_cur_vc    (select_cur_vc),
@@ -323,7 +337,7 @@
      .select_tag       (select_tag),
      .select_in_group  (select_in_group),
      .select_source    (select_source),
-@@ -261,6 +304,8 @@
+@@ -261,6 +311,8 @@
      .select_valid     (select_valid),
      .select_port      (select_port),
      .select_cur_vc    (select_cur_vc),
@@ -332,7 +346,7 @@
      .select_tag       (select_tag),
      .select_source    (select_source),
      .select_usable    (select_usable),
-@@ -280,6 +325,7 @@
+@@ -280,6 +332,7 @@
      .rst             (rst),
      .select_valid    (select_valid),
      .select_in_group (select_in_group),
@@ -356,6 +370,97 @@
    localparam logic [31:0] LFSR_TAPS     = 32'h8020_0003;
  
  endpackage
+--- a/rtl/rce_random_exit.sv
++++ b/rtl/rce_random_exit.sv
+@@ -14,6 +14,8 @@
+   input  logic [31:0]                              seed,
+   input  logic                                     seed_load,
+   input  logic                                     step,
++  input  logic                                     scan_load,
++  input  logic [PORT_BITS-1:0]                     scan_start,
+   input  logic [SWITCH_PORTS-1:0]                  qualify,
+   input  logic [COST_BITS-1:0][SWITCH_PORTS-1:0]   cost_plane,
+   output logic                                     draw_found,
+@@ -81,7 +83,11 @@
+     logic [31:0]                                lfsr;
+     logic [31:0]                                lfsr_next;
+     logic                                       seed_reload;
++    logic                                       lfsr_load;
+     logic                                       lfsr_clock;
++    logic [PORT_BITS*DRAWS-1:0]                 lfsr_after;
++    logic [DRAWS-1:0][PORT_BITS-1:0]            start;
++    logic                                       start_clock;
+     logic [DRAWS-1:0][GROUP-2:0]                later_offset;
+     logic [DRAWS-1:0][GROUP-1:0]                start_group;
+     logic [DRAWS-1:0][GROUP-1:1]                later_group;
+@@ -105,9 +111,11 @@
+     end
+ 
+     // LFSR, one step per lookup in the gather stage
++    assign lfsr_load = rst | seed_reload | step;
++
+     rce_clock_gate u_lfsr_gate (
+       .clk         (clk),
+-      .enable      (rst | seed_reload | step),
++      .enable      (lfsr_load),
+       .test_enable (scan_en),
+       .gated_clock (lfsr_clock)
+     );
+@@ -124,17 +132,40 @@
+       end
+     end
+ 
+-    // Start points, registered with the LFSR in predecoded form
++    always_ff @(posedge lfsr_clock) begin
++      lfsr <= lfsr_next;
++    end
++
++    // Start points of the lookup in the table stage
++    // An ordered lookup scans from its hash start with the first draw's
++    // finder and leaves the LFSR alone. Its step in the gather stage loads
++    // the LFSR's start points again for the next lookup.
++    assign lfsr_after = lfsr_load ? lfsr_next[PORT_BITS*DRAWS-1:0] : lfsr[PORT_BITS*DRAWS-1:0];
++
++    always_comb begin
++      start = lfsr_after;
++      if (scan_load & ~rst) begin
++        start[0] = scan_start;
++      end
++    end
++
++    rce_clock_gate u_start_gate (
++      .clk         (clk),
++      .enable      (lfsr_load | scan_load),
++      .test_enable (scan_en),
++      .gated_clock (start_clock)
++    );
++
++    // Start points, registered in predecoded form
+     // Each start point is kept as the group that holds it, the groups after
+     // it and the offsets at or after it within its group, which takes the
+     // decode and its fan-out off the draw path. Offset 7 is always at or
+     // after the start and group 0 never after it, so neither is stored.
+-    always_ff @(posedge lfsr_clock) begin
+-      lfsr <= lfsr_next;
++    always_ff @(posedge start_clock) begin
+       for (int draw = 0; draw < DRAWS; draw++) begin
+-        later_offset[draw] <= (GROUP-1)'({GROUP{1'b1}} << lfsr_next[PORT_BITS*draw +: 3]);
+-        start_group[draw]  <= GROUP'(1) << lfsr_next[PORT_BITS*draw + 3 +: 3];
+-        later_group[draw]  <= (GROUP-1)'({GROUP{1'b1}} << lfsr_next[PORT_BITS*draw + 3 +: 3]);
++        later_offset[draw] <= (GROUP-1)'({GROUP{1'b1}} << start[draw][2:0]);
++        start_group[draw]  <= GROUP'(1) << start[draw][5:3];
++        later_group[draw]  <= (GROUP-1)'({GROUP{1'b1}} << start[draw][5:3]);
+       end
+     end
+ 
+@@ -181,6 +212,7 @@
+     end
+   end
+   else begin : g_no_draws
++    // With no draw there is no finder for the ordered port scan.
+     assign draw_found = 1'b0;
+     assign draw_port  = '0;
+     assign draw_cost  = '0;
 --- a/rtl/rce_select.sv
 +++ b/rtl/rce_select.sv
 @@ -1,5 +1,5 @@
@@ -374,7 +479,7 @@
    input  logic [7:0]                       select_tag,
    input  logic                             select_source,
    input  logic [SLOTS-1:0]                 select_usable,
-@@ -38,14 +40,18 @@
+@@ -38,14 +40,19 @@
    logic [SLOTS-1:0]            slot_global;
    logic [SLOTS-1:0][SLOTS-1:0] beaten;
    logic [SLOTS-1:0]            winner;
@@ -382,6 +487,7 @@
 +  logic [MINIMAL_EXITS-1:0]    from_hash;
 +  logic [MINIMAL_EXITS-1:0]    first_from_hash;
 +  logic [MINIMAL_EXITS-1:0]    hash_winner;
++  logic [SLOTS-1:MINIMAL_EXITS] detour_winner;
    logic [PORT_BITS-1:0]        chosen_port;
    logic [PORT_BITS-1:0]        own_port;
    logic [PORT_BITS-1:0]        out_port;
@@ -395,7 +501,7 @@
  
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_eligible
      if (slot < MINIMAL_EXITS) begin : g_minimal
-@@ -76,8 +82,30 @@
+@@ -76,8 +83,45 @@
      end
    end
  
@@ -414,15 +520,30 @@
 +    assign hash_winner[slot] = first_from_hash[2'(slot) - select_hash];
 +  end
 +
-+  // A non-minimal slot of an ordered request is eligible only when no
-+  // minimal slot is, so the score decides there as for any request.
++  // Ordered detour
++  // Table slot 4+h[0] comes first, then 5-h[0], then the port scan that the
++  // first draw ran from the hash start. Every draw slot is usable exactly
++  // when the scan slot is, so a found route always has a winner.
++  assign detour_winner[MINIMAL_EXITS]   = eligible[MINIMAL_EXITS] & ~(select_hash[0] & eligible[MINIMAL_EXITS+1]);
++  assign detour_winner[MINIMAL_EXITS+1] = eligible[MINIMAL_EXITS+1] & ~(~select_hash[0] & eligible[MINIMAL_EXITS]);
++
++  for (genvar slot = EXITS; slot < SLOTS; slot++) begin : g_detour
++    if (slot == EXITS) begin : g_scan
++      assign detour_winner[slot] = eligible[slot] & ~|eligible[EXITS-1:MINIMAL_EXITS];
++    end
++    else begin : g_draw
++      assign detour_winner[slot] = 1'b0;
++    end
++  end
++
++  // Hash choice for an ordered request, lowest score otherwise
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_winner
 -    assign winner[slot] = eligible[slot] & ~|beaten[slot];
 +    if (slot < MINIMAL_EXITS) begin : g_minimal
 +      assign winner[slot] = (select_ordered & hash_winner[slot]) | (~select_ordered & eligible[slot] & ~|beaten[slot]);
 +    end
 +    else begin : g_nonminimal
-+      assign winner[slot] = eligible[slot] & ~|beaten[slot];
++      assign winner[slot] = (select_ordered & detour_winner[slot]) | (~select_ordered & eligible[slot] & ~|beaten[slot]);
 +    end
    end
  
