@@ -151,13 +151,15 @@ The area includes the eight SRAMs, 5,503.8 um2 in both.
 ======================================  ==========  ==========  ==========
 Figure                                  Base        Final       Change
 ======================================  ==========  ==========  ==========
-Cells                                   34,590      34,779      +189
-Registers                               6,216       6,260       +44
-Area (um2)                              10,236.7    10,272.0    +35.3
-Area without SRAMs (um2)                4,732.9     4,768.2     +0.75%
-Slack by the layout estimate (ps)       4           4
+Cells                                   34,540      36,969      +2,429
+Registers                               6,216       6,586       +370
+Area (um2)                              10,241.7    10,536.8    +295.1
+Area without SRAMs (um2)                4,737.9     5,033.0     +6.2%
+Slack by the layout estimate (ps)       3           9
 ======================================  ==========  ==========  ==========
 
-Of the 44 registers, 28 are the ordered bit and hash in the pipes. The other
-16 hold the ordered bit in each port's holding register, which synthesis
-removes from the base revision because nothing there reads it.
+Of the 370 registers, 256 are the copies of the down latch in the pipes and
+70 the latch and its clear delay in the configuration unit. Another 28 are
+the ordered bit and hash in the pipes. The last 16 hold the ordered bit in
+each port's holding register, which synthesis removes from the base revision
+because nothing there reads it.
