@@ -29,15 +29,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh, each rail's M9 straps 50 um apart under the bumps. M8 runs parallel
-# to M6, so its straps sit in the gaps between M6 pairs.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2  -pitch 21.6 -offset 3.405
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50   -offset 12.5
+# Mesh
+# Each rail's bump is a 16 um pad every 50 um, and a bundle of three M9
+# straps runs under each pad, because one 1.6 um strap dropped 12 mV between
+# the pad and the die's edges. M8 and M9 carry no signals, so M8 is dense
+# and spreads the current east and west to the M7 straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8  -pitch 10.8 -offset 3.405
+foreach offset {8.5 12.5 16.5} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $offset
+}
 
-# M7 straps lie under the M9 straps and carry the M6 straps up. A stack from
-# M6 straight to M9 leaves M7 pads as wide as the M9 strap, above the
-# layer's 0.64 um width limit, so the M7 straps stay at 0.544 um.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 24.456 -pitch 50 -offset 12.5
+# Every 10 um an M7 strap takes the M6 straps up to M8, so that no M6 strap
+# carries current further than 10 um. The M7 straps stay at 0.544 um, under
+# the layer's 0.64 um width limit.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20 -offset 2.5
 
 # Vias
 # Above M6, pdngen's default cut arrays break the cut spacing of V6 and V8,
