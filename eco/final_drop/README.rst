@@ -92,38 +92,50 @@ applies both patches there with ``patch -p1`` and no fuzz, so a hunk whose
 context has changed fails the build. The copies are made again only when
 the content of a patch or of a base file changes.
 
-``designs/rce_final.json`` describes the patched design for sign-off. The
-base bench already has twelve runs, the most that sign-off takes, so the
-final list gives the place of the second ``mix`` seed to the ``ordered``
-run and keeps the others. The description names the copies in
-``build/final``, which exist only after ``make final-rtl``. Sign-off reads
-them when it checks the design, so ``make final-rtl`` must come first.
+``designs/rce_final.json`` describes the patched design for sign-off. Sign-off
+takes twelve bench runs at most, so the final list drops the ``tables`` run
+and two random seeds of the base list to make room for the ``ordered``,
+``ordered_detour`` and ``ordered_recover`` runs. The description names the
+copies in ``build/final``, which exist only after ``make final-rtl``.
+Sign-off reads them when it checks the design, so ``make final-rtl`` must
+come first.
 
 4. Checks
 =========
 
-The ``ordered`` run covers the cases below.
+Every run checks each ordered flow, which is the ordered requests of one
+port to one destination. A flow may leave its exit only once that exit was
+seen not alive in the status, or named as the dead port of a reroute, since
+the flow's last response. It may return to an exit only once a clear of the
+exit's down bit can have taken effect, and it never takes an exit whose down
+bit is surely set. No-route answers and the windows of table and register
+writes are allowed for. The runs below cover the rest.
 
 =======================================  =========================================================
 Case                                     Check
 =======================================  =========================================================
-Hash slot                                Ten flows with slots worked out by hand take their slot
+Hash slot (``ordered``)                  Ten flows with slots worked out by hand take their slot
                                          while it is the busiest exit, and the same request
                                          unordered takes another
 Another exit dies (R6)                   Each other minimal exit dies and revives, then all three
                                          die, and the flow stays on its exit
-Own exit dies (R6)                       The flow takes the next eligible slot in cyclic order,
-                                         through three dead exits, and returns as they revive
+Own exit dies (R6, R11)                  The flow takes the next eligible slot in cyclic order
+                                         and stays there when its exit revives, until software
+                                         clears the exit's down bit (``ordered_recover``)
 Own exit out of use                      Table alive bit cleared, and the exit named as the dead
                                          port of a reroute
-Non-minimal exits                        Not weighed by load at the source, taken by score as a
-                                         detour at ``cur_vc`` 0 and 1 only
+Detour (R10)                             With no minimal exit alive, the flow takes table slot
+                                         ``4 + h[0]``, then ``5 - h[0]``, then the global port
+                                         scan from ``d``, whatever the loads and the LFSR, and
+                                         keeps it while it is alive (``ordered_detour``)
+Down registers                           Reads, W1C clears, a write of 0, a clear while the port
+                                         is still dead, and a set by a reroute in another pipe
 Destination group                        VC ``cur_vc`` at every ``cur_vc``, and the VC pointer
                                          continues after 16 ordered lookups as if none had passed
 Line rate                                Each port alternates its own ordered flow with random
                                          requests while loads change every cycle. Exits die and
                                          revive in mid-traffic, and every ordered response is
-                                         compared with the exit that its hash slot gives
+                                         compared with the reference model
 =======================================  =========================================================
 
 The make targets below run the checks.
