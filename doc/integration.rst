@@ -61,6 +61,17 @@ Each packet is answered on the return stream, and the next packet is taken
 only after the answer has been sent. The Interface Datasheet gives the
 packet formats, the register map and the timing of writes during traffic.
 
+The final drop latches every port that is seen dead, or named as the dead
+port of a re-issued request, in DOWN_LO and DOWN_HI, and its ordered flows
+avoid those ports. Before ordered traffic starts, and once the links are
+up, the management tile writes all ones to both registers. After a link
+recovers it clears that port's bit only when the flows that moved away from
+it have drained.
+
+A request that arrives from another router of the same group leaves the
+group on a global port in both revisions, so route tables may list local
+exits as minimal exits without forming a loop.
+
 4. Test
 =======
 
@@ -69,8 +80,8 @@ scan shift cannot write the tables. ``scan_en`` selects the shift path of
 every flip-flop and enables every clock gate. The 16 chains hold about 390
 flip-flops each. ASAP7's scan flip-flop has only an inverted output, so the
 data inverts at every stage, and the pattern seen at ``scan_out`` follows
-from the chain's order and length, which the flow records for each build. A reset must follow
-scan before functional operation, because the SRAM contents and every
+from the chain's order and length, which the flow records for each build.
+A reset must follow scan before functional operation, because the SRAM contents and every
 register are then unknown.
 
 5. Views

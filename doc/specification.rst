@@ -169,6 +169,26 @@ The synchronized reset opens every gate in front of a register that has a
 reset, so that gated registers see it. The test enable of every gate is
 ``scan_en``.
 
+The tree is built from the pin by the flow's tree builder, with its wires
+estimated on M5 and its skew bounded to 30 ps, which keeps it from trading
+skew for slack. The eight SRAM clock pins are taken off ``clk`` for the
+build, and each is then driven by its own copy of the nearest leaf buffer,
+fed from that leaf's input, so that it is clocked at the registers' depth
+and its 25 fF pin does not slow the leaf's edges. Port budgets count from
+the mean clock arrival at the registers, and the registers on port paths
+must lie within 5% of the period (48 ps) of that mean at every corner. The
+table below gives the targets and the figures of the base revision's
+sign-off run (run record ``signoff_first``, run d).
+
+==================================  ==============  ==================
+Figure                              Target          Base revision
+==================================  ==============  ==================
+Skew at the registers               30 ps           29.7 ps
+Mean insertion delay, SS            None            304.5 ps
+Port registers from the mean        48 ps           11.3 ps at SS
+Clock slew at the pins              60 ps           35.9 ps
+==================================  ==============  ==================
+
 3.4 Reset
 ---------
 
@@ -184,7 +204,7 @@ behaviour seen at the ports.
 --------
 
 Every flip-flop is a scan flip-flop. The chains are stitched by location
-after global placement into 16 chains of about 440 flip-flops, chains 0 to
+after global placement into 16 chains of 387 to 390 of the 6,216 flip-flops, chains 0 to
 7 with their pins on the west edge and 8 to 15 on the east edge. No chain
 ends on the first stage of the reset synchronizer. ``scan_en`` is buffered
 as a tree. While ``test_mode`` is 1 the SRAM enables are held off.
@@ -215,16 +235,24 @@ synthesized netlist after every flip-flop is swapped for its scan twin,
 before placement adds port buffers, repair buffers and the ``scan_en`` tree.
 The rows above and below the SRAMs are (58.32 - 42.0) / 2 = 8.2 um high.
 
-The final drop adds 0.75% of logic area at synthesis (34,779 cells against
-34,590), not the 8% that was planned, so in this outline it lands near 44%
-rather than 47%. No logic is added to reach a size, and the outline stays the
-base revision's.
+The final drop, with the ordered detour and the down latch of review
+findings R10 and R11, adds 6.2% of logic area at synthesis (36,969 cells
+against 34,540, 295.1 um2 more). Added to the base revision's scan-inserted
+area, that puts it near 46% in this outline rather than 47%, an estimate
+until the final drop's own placement measures it. No logic is added to reach
+a size, and the outline stays the base revision's.
 
 4.1.1 RTL freeze
 ----------------
 
 The RTL is frozen from this outline on. An RTL change from then on needs a
 reason from a report, a review or a failing test.
+
+One change followed, for review finding R9: outside its destination group, a
+request that arrived on a local port may use only global table exits. It
+adds one term to each table slot's usable flag in the gather stage, and the
+synthesized base went from 34,590 to 34,540 cells. The scan-inserted netlist
+still lands at 43.6% in the frozen outline.
 
 4.2 Macros
 ----------
@@ -274,11 +302,32 @@ tracks, of which the M6 straps leave at least 400 free for the bus.
 5. Power grid
 =============
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh. It
-is fed from the package bumps, modelled as 16 um pads on the M9 straps at a
-50 um pitch for each rail. The static drop is limited to 3% of the supply on
-each rail, with 3 mW for each SRAM at one access per cycle. The block is
-flat, so the whole limit is its own.
+The grid is fed from the package bumps, modelled as 16 um pads at a 50 um
+pitch for each rail in one row at the die's mid-height. The static drop is
+limited to 3% of the supply on each rail, with 3 mW for each SRAM at one
+access per cycle. The block is flat, so the whole limit is its own. The
+layers of the grid are listed in the following table.
+
+=====  ===========  ==========  ====================================================
+Layer  Direction    Width (um)  Placement
+=====  ===========  ==========  ====================================================
+M1/M2  East-west    0.018       Rails on every row
+M5     North-south  0.12        A pair of straps every 5.4 um
+M6     East-west    0.288       A pair of straps every 5.4 um, about 12 of 84 tracks
+M7     North-south  0.544       A strap of either rail every 10 um
+M8     East-west    1.6         A strap of either rail every 5.4 um
+M9     North-south  1.6         Three straps of a rail under each pad
+=====  ===========  ==========  ====================================================
+
+M8 and M9 carry no signals, so they are dense. The M7 straps keep every M6
+run to 10 um or less and stay under M7's 0.64 um width limit, and the M9
+bundle brings the pad's current down over its full width. The SRAMs' M4
+supply bars are joined to the M5 straps that cross them. The sign-off run of
+the base revision put the drop at 2.1% on VDD and 2.5% on VSS, at the
+typical corner with 60.7 mW, of which 47.6 mW are the SRAMs (run record
+``signoff_first``, run d). Sign-off adds the 3 mW of each SRAM to the power
+that its typical view gives, so the figure is higher than the specification
+asks, and it is an estimate because that view is typical only.
 
 6. Verification and sign-off
 ============================
