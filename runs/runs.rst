@@ -137,3 +137,51 @@ placer's final figure unless global route is named.
      - 6,071.1
      - 43.6% (51.1% routed) on 300 x 58 um
      - 4.4%
+   * - ``signoff_first`` a
+     - after 009c796, bumps as sources
+     - GDS, whole sign-off: FAIL (netlist not readable, DRC)
+     - +38.5 (sign-off, func SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 3 tracks, 1 after repair
+     - 341 deck markers (M7 width, V6 spacing)
+     - 44,705
+     - 6,071.1
+     - 43.6% (51.1% routed)
+     - 4.4%
+   * - ``signoff_first`` b
+     - c2fa947 and renamed scan_en buffers
+     - GDS, whole sign-off: FAIL (netlist not readable)
+     - +42.1 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 3 tracks after repair
+     - 0
+     - 45,215
+     - 6,076.1
+     - 43.6% (51.1% routed)
+     - 5.9%
+   * - ``signoff_first`` c
+     - cf21e3e (R9 RTL change), 8ae54cb
+     - GDS, whole sign-off: FAIL (IR 6.9%, unread inputs)
+     - +31.2 (sign-off, func SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 3 tracks after repair
+     - 0
+     - 45,515
+     - 6,080.6
+     - 43.6% (51.1% routed)
+     - 5.5%
+   * - ``signoff_first`` d
+     - b667417
+     - GDS, whole sign-off: OPEN (sdc pending only), IR 2.5%
+     - +18.9 (sign-off, func SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 1 track after repair
+     - 0
+     - 45,084
+     - 6,023.4
+     - 43.6% (50.6% routed)
+     - 4.2%

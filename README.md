@@ -16,14 +16,13 @@ revision ignores the `ordered` request bit; the final drop, a patch of the
 select stage in `eco/final_drop/`, adds the ordered-delivery class in the
 same outline and pins.
 
-![Placed layout](runs/rce_place.png)
+![Routed layout](runs/rce_route.png)
 
 ## Targets
 
 The table gives each requirement beside its measured figure and the run
-that produced it. Layout figures come from the CI run of commit 7f864ce
-(`runs/place_outline.rst`, run c), whose RTL and bench are those of
-c6f4b22, where the sign-off function checks were also run.
+that produced it. Layout and sign-off figures come from the whole sign-off
+run d of `runs/signoff_first.rst`, made on the tree of commit 1630ba0.
 
 | Requirement | Target | Measured | Run |
 |---|---|---|---|
@@ -32,34 +31,38 @@ c6f4b22, where the sign-off function checks were also run.
 | Status age at the select | at most 3 cycles | 3 | bench `test=status_age` |
 | Bench coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Cells at synthesis | planned about 48,000 | 34,590 | `runs/synth_candidates.rst` |
-| Utilization, base scan-inserted netlist | near 43.5% | 43.6% | `runs/place_outline.rst` |
-| SLVT share of cells | at most 35% | 2.7% at placement | `runs/place_outline.rst` |
-| Setup, all modes and corners | no violation | open: +23.5 ps at global placement (SS, ideal clock) | `runs/place_outline.rst` |
-| Hold, all modes and corners | no violation | not yet run | |
-| Static IR drop per rail, 3 mW per SRAM | at most 3% | not yet run | |
-| Final drop, same outline and pins | sign-off | not yet run | |
+| Cells at synthesis | planned about 48,000 | 34,532 (45,084 placed) | sign-off `size`, `runs/synth_candidates.rst` |
+| Utilization, base scan-inserted netlist | near 43.5% | 43.6% (50.6% routed) | `runs/place_outline.rst`, CI `check-floorplan` |
+| SLVT share of cells | at most 35% | 4.2% | `make vt-share` on run d's layout |
+| Setup, both modes, SS/TT/FF | no violation | +18.9 / +167.1 / +244.1 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | sign-off `slack` |
+| Port registers from the mean clock arrival | within 5% of the period (48 ps) | 11.3 ps at SS | sign-off `clocks`, `make port-clocks` |
+| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | sign-off `ir`, `make ir-drop` |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | sign-off `drc`, `lvs`, `routing` |
+| Scan shift through all 16 chains | every bit | 512 bits per chain | `make scan-shift` |
+| Final drop, same outline and pins | sign-off | bench and sizing only | `eco/final_drop/README.rst` |
 
 ## Status
 
-Closed: the specification and review table (`doc/`), the RTL at full size,
-the reference model and the self-checking bench with its figures, coverage
-and mutants, the four-state reset run, the constraints of both modes, and
-the flow through global placement on the designed floorplan, with its
-equivalence proof and early sign-off check in CI.
+The base revision is **not signed off**: its whole sign-off run ends
+SIGNOFF OPEN. Every check passes except the `sdc` group, which stays open
+because the locked limits give no port budget for scan ports or for the
+shift mode. Those items stand in `signoff/pending` with their reason. The
+project's own checks (`make own-checks`) pass on the same layout: the scan
+shift through every chain, clock arrival at the port registers at each
+corner, the Vt share, the IR drop of each rail read from the sign-off run's
+voltages, the netlist names and the four-state reset run.
 
-Open: the block is **not signed off**. The flow has clock-tree, routing and
-GDS stages (`make cts route final`). A first run reached GDS on an earlier
-outline and met setup at sign-off's slow corner by 19.1 ps, with a shift
-hold miss of 9.8 ps and slew misses that have fixes in the flow
-(`runs/route_first.rst`). On the frozen outline the status bus runs on M6
-across the SRAM band and global routing ends 1 track over capacity
-(`runs/route_r8.rst`, review finding R8). No whole sign-off run has been
-made, so setup and hold after the tree on the frozen outline, the electrical, layout, power and IR checks, DRC and LVS,
-and the final drop's implementation are still to come. The locked limits
-give no port budget for scan ports or for the shift mode, which fails the
-sign-off command's `sdc` check in both modes; those items stand in
-`signoff/pending` with their reason.
+Closed: the specification, review table and datasheet (`doc/`), the RTL at
+full size, the reference model and self-checking bench, the constraints of
+both modes, and the flow from synthesis to GDS on the frozen outline with
+its power grid, clock tree, scan chains and routing. The RTL changed once
+after the freeze, for review finding R9 (one local hop per group).
+
+Open: the final drop is written and verified as patches with its own bench
+runs and sized by synthesis (`eco/final_drop/`), with the ordered detour and
+down latch of review findings R10 and R11, but it is not yet implemented in
+the outline or signed off. Hand-off views are not yet written.
 
 ## Use
 
@@ -71,8 +74,8 @@ It runs the sign-off command's function checks (bench, coverage, mutants),
 the four-state reset run, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check.
-`make final` builds the routed layout and GDS, and
-`signoff run signoff/rce.toml` then runs the whole sign-off.
+`make final` builds the routed layout and GDS, and `make signoff` runs the
+whole sign-off and then the project's own checks of the routed layout.
 
 The build needs the installed `signoff` command (the project's sign-off:
 only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
