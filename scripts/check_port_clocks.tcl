@@ -14,7 +14,9 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 foreach flavour {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+    # The kit has two issues of the fast regular-Vt gates, and the first is
+    # the one that sign-off reads.
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
@@ -51,25 +53,22 @@ foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1
 # Clock arrival
 # =============================================================================
 
-# The late clock arrival at a register is the capture clock delay of any
-# path into its data pin.
-set data_pins {}
-foreach name [dict keys $registers] {
-  set cell [get_cells $name]
-  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-    if {[get_property $pin lib_pin_name] in {D}} { lappend data_pins $pin }
-  }
-}
+# The late clock arrival at a register is the capture clock delay of a hold
+# path into its data pin. Port budgets count from the mean over every
+# register, so the mean is taken over all of them.
 set arrival {}
-foreach path [find_timing_paths -to $data_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -to [all_registers -edge_triggered -data_pins] -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1] {
   if {![$path is_check]} continue
-  dict set arrival [get_full_name [[$path pin] instance]] [$path target_clk_delay]
+  set name [get_full_name [[$path pin] instance]]
+  if {[string match ICG* [get_property [[$path pin] instance] ref_name]]} continue
+  dict set arrival $name [$path target_clk_delay]
 }
 
 set failures 0
-set missing [expr {[dict size $registers] - [dict size $arrival]}]
+set missing 0
 foreach name [dict keys $registers] {
-  if {![dict exists $arrival $name]} { puts "no clock arrival at $name" }
+  if {![dict exists $arrival $name]} { puts "no clock arrival at $name"; incr missing }
 }
 if {[dict size $registers] < 100 || $missing != 0} {
   puts "FAIL: $corner: [dict size $registers] port registers found, $missing without a clock arrival"
@@ -80,15 +79,19 @@ set values [dict values $arrival]
 set mean   [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 set worst  0.0
 set worst_register ""
-dict for {name value} $arrival {
+set port_values {}
+foreach name [dict keys $registers] {
+  if {![dict exists $arrival $name]} continue
+  set value [dict get $arrival $name]
+  lappend port_values $value
   set deviation [expr {abs($value - $mean)}]
   if {$deviation > $worst} { set worst $deviation; set worst_register $name }
 }
-set earliest [tcl::mathfunc::min {*}$values]
-set latest   [tcl::mathfunc::max {*}$values]
+set earliest [tcl::mathfunc::min {*}$port_values]
+set latest   [tcl::mathfunc::max {*}$port_values]
 
-set text [format "%s: %d port registers (%d launch outputs), insertion delay mean %.1f ps, %.1f to %.1f ps, worst %.1f ps from the mean at %s, at most %.1f ps" \
-  $corner [dict size $arrival] $launched [expr {$mean * 1e12}] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] \
+set text [format "%s: mean clock arrival %.1f ps over %d registers, %d port registers (%d launch outputs) from %.1f to %.1f ps, worst %.1f ps from the mean at %s, at most %.1f ps" \
+  $corner [expr {$mean * 1e12}] [dict size $arrival] [llength $port_values] $launched [expr {$earliest * 1e12}] [expr {$latest * 1e12}] \
   [expr {$worst * 1e12}] $worst_register [expr {$allowed * 1e3}]]
 if {$worst * 1e9 > $allowed} {
   puts "FAIL: $text"
