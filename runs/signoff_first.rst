@@ -63,6 +63,20 @@ Static IR drop, VDD / VSS          2.09% (14.6 mV) / 2.49% (17.4 mV)
 Wire length                        492,734 um
 =================================  =========================================
 
+Setup and hold slack of run d by mode and corner are given below, in ps.
+No path fails, so the total negative slack is 0 in every mode and corner.
+
+======  ============  ===========  =============  ============
+Corner  Setup, func   Hold, func   Setup, shift   Hold, shift
+======  ============  ===========  =============  ============
+SS      +18.9         +19.8        +807.8         +19.8
+TT      +167.1        +15.8        +860.6         +15.8
+FF      +244.1        +8.8         +888.5         +8.8
+======  ============  ===========  =============  ============
+
+Global routing of run d's layout ended 1 track over the adjusted capacity
+after repair, and detailed routing with no violation.
+
 .. code-block:: text
 
    PASS  ir           2 of 2 items passed
