@@ -131,7 +131,26 @@ the die's edge, about 10 mV in the M7 straps and 6 mV in M6 runs of up to
 5.4 um, and an M7 strap of either rail comes every 10 um (commit b667417).
 Run d read 2.1% and 2.5%.
 
-4. Not judged
+4. Own checks
+=============
+
+``make own-checks`` ran on run d's layout and its sign-off folder. Each
+check passed, and each failed on its bad input from ``tests/cases``.
+
+=====================  ========================================================  ===============================
+Check                  Run d                                                     Bad input, seen to fail
+=====================  ========================================================  ===============================
+``netlist-names``      45,092 instances, none named as a net                     scan_en root named as its net
+``scan-shift``         512 bits through each of the 16 chains (387 to 390         chain 3 taken one flop short
+                       flops), no unknown at ``scan_out``
+``port-clocks``        port registers within 11.5, 9.5 and 9.8 ps of the mean     a delay cell on one register's
+                       late arrival (329.7, 235.6, 182.3 ps) at SS, TT, FF        clock leaf (238.6 ps)
+``vt-share``           SLVT 4.2% of 45,084 cells                                 every RVT cell made SLVT
+``ir-drop``            VDD 14.6 mV (2.09%), VSS 17.4 mV (2.49%)                  results without the VSS rail
+``reset-x``            no control output unknown after reset                     CTRL clock gate without reset
+=====================  ========================================================  ===============================
+
+5. Not judged
 =============
 
 The ``sdc`` group stays open on the port budgets that the locked limits do

@@ -59,6 +59,9 @@ both modes, and the flow from synthesis to GDS on the frozen outline with
 its power grid, clock tree, scan chains and routing. The RTL changed once
 after the freeze, for review finding R9 (one local hop per group).
 
+CI (`make ci`) passed from a clean clone with an empty home folder in
+15 minutes on commit 1630ba0.
+
 Open: the final drop is written and verified as patches with its own bench
 runs and sized by synthesis (`eco/final_drop/`), with the ordered detour and
 down latch of review findings R10 and R11, but it is not yet implemented in
