@@ -157,10 +157,9 @@ strip rather than to each pipe.
 3.3 Clock tree
 --------------
 
-The clock enters at the middle of the south edge. The trunk runs north to
-the SRAM band and then east and west along the strip, so that the port
-registers at the north edge and the capture registers at the south edge
-see the same insertion delay. The SRAM clock pins hang on the register tree,
+The clock enters at the middle of the south edge, halfway along the strip,
+so that the registers at both ends are equally far from the pin and the port
+registers at the north edge are only the strip's 60 um height further. The SRAM clock pins hang on the register tree,
 not on a separate macro tree, so that the SRAMs and the registers that feed
 and take their data are clocked together. Clock gates sit in front of the
 port holding registers, the configuration registers, every local-table

@@ -56,8 +56,9 @@ voltages, the netlist names and the four-state reset run.
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
 full size, the reference model and self-checking bench, the constraints of
 both modes, and the flow from synthesis to GDS on the frozen outline with
-its power grid, clock tree, scan chains and routing. The RTL changed once
-after the freeze, for review finding R9 (one local hop per group).
+its power grid, clock tree, scan chains and routing. The RTL is frozen
+(specification, section 4.1.1), and it changed once after the freeze, for
+review finding R9 (one local hop per group).
 
 CI (`make ci`) passed from a clean clone with an empty home folder in
 15 minutes on commit 1630ba0.
