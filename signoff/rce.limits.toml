@@ -27,24 +27,40 @@ modes = ["shift"]
 period_ns = 8.0                    # 125 MHz scan shift
 uncertainty_ns = [0.008, 0.030]
 
-# Port budgets, functional mode
+# Port budgets. The outside delay of an interface is the same in both modes,
+# since the neighbouring tiles' registers launch and capture on either clock.
 
 [[timing.port]]
 name = ["req_*", "rsp_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.385]
 output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name = ["xbar_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["cfg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+# Scan chain ends: as the configuration streams in the functional mode, and
+# half the shift period at the tester in scan shift
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # Drivers and loads, every port and mode
 
@@ -66,3 +82,9 @@ max = 8
 [[goal]]
 figure = "bench_status_age_cycles"
 max = 3
+
+# Outline frozen at RTL freeze: 302.40 x 60.48 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 18289.2
