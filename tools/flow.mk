@@ -88,19 +88,26 @@ $(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha
 	$(call write_def,$@,$(@D)/rce.def)
 	$(call report_stage,cts)
 
-# Global and detailed routing, antenna check and fill cells. Global routing
-# fails on any overflow.
-$(BUILD)/route/rce.odb: $(BUILD)/route/inputs.sha
-	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+# Global routing stops the build when any gcell is over capacity, so that
+# detailed routing starts only from a clean global route.
+$(BUILD)/route/global_route.odb: $(BUILD)/route/inputs.sha
+	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(@D)/congestion_grid.txt
+	$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_RESULTS))/5_1_grt.odb > $(abspath $(@D))/global_route.log 2>&1 \
+	  || { tail -40 $(@D)/global_route.log; exit 1; }
+	grep -h -E 'GRT-9010|GRT-9038' $(ORFS_LOGS)/5_1_grt.log > $(@D)/global_route_overflow.txt || true
+	LAYOUT_DB=$(ORFS_RESULTS)/5_1_grt.odb CONGESTION_GRID=$(@D)/congestion_grid.txt STATUS_BUS_ROUTES=$(@D)/status_bus_routes.txt \
+	  $(LAYPNR) -exit tools/report_congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -20 $(@D)/congestion.log; exit 1; }
+	python3 scripts/route_overflow.py $(@D)/congestion_grid.txt > $(@D)/overflow.log; \
+	  status=$$?; tail -3 $(@D)/overflow.log; test $$status -eq 0
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+# Detailed routing, antenna check and fill cells
+$(BUILD)/route/rce.odb: $(BUILD)/route/global_route.odb
 	$(call orfs_stage,5_route.odb)
 	cp $(ORFS_RESULTS)/5_route.odb $@
-	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/global_route.odb
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/drt_antennas.log $(@D)/
-	grep -h -E 'GRT-9010|GRT-9038' $(ORFS_LOGS)/5_1_grt.log > $(@D)/global_route_overflow.txt || true
 	grep -h -E 'DRT-0199' $(ORFS_LOGS)/5_2_route.log | tail -1 > $(@D)/detailed_route_violations.txt
 	$(call write_def,$@,$(@D)/rce.def)
-	LAYOUT_DB=$(@D)/global_route.odb CONGESTION_GRID=$(@D)/congestion_grid.txt STATUS_BUS_ROUTES=$(@D)/status_bus_routes.txt \
-	  $(LAYPNR) -exit tools/report_congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -20 $(@D)/congestion.log; exit 1; }
 	$(call report_stage,route)
 
 # Final report, GDS merge and netlist
