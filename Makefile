@@ -15,7 +15,7 @@ SHELL := /bin/bash
 
 RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_FILES   = flow/config.mk $(wildcard flow/*.tcl) constraints/rce_func.sdc constraints/rce_layout.sdc
-REPORT_SCRIPTS = scripts/congestion_grid.tcl scripts/status_bus_routes.tcl
+REPORT_SCRIPTS = scripts/congestion_grid.tcl scripts/status_bus_routes.tcl scripts/route_overflow.py
 
 .PHONY: all function synth floorplan place cts route final check-floorplan check-floorplan-fails \
         check-placed check-placed-fails early picture congestion timing ci FORCE
@@ -155,7 +155,7 @@ CORNERS     := SS TT FF
 PORT_CLOCKS  = FINAL_DEF=$(BUILD)/final/rce.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics SDC=constraints/rce_func.sdc \
                $(OPENROAD) -exit -no_init scripts/check_port_clocks.tcl
 
-OWN_CHECKS  := netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
+OWN_CHECKS  := route-overflow route-overflow-fails netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
                vt-share vt-share-fails ir-drop ir-drop-fails reset-x reset-x-fails
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
@@ -169,6 +169,17 @@ signoff: $(BUILD)/final/rce.odb
 	$(MAKE) -k own-checks; checks=$$?; test $$checks -eq 0 && test "$$(cat build/signoff/rce.status)" = 0
 
 own-checks: $(OWN_CHECKS)
+
+# No gcell over capacity after the last global route
+route-overflow: $(BUILD)/route/rce.odb
+	python3 scripts/route_overflow.py $(BUILD)/route/congestion_grid.txt
+
+route-overflow-fails: $(BUILD)/route/rce.odb
+	sed -f tests/cases/route_overflow/full_gcell.sed $(BUILD)/route/congestion_grid.txt > $(BUILD)/route/full_gcell.txt
+	! cmp -s $(BUILD)/route/congestion_grid.txt $(BUILD)/route/full_gcell.txt
+	@if python3 scripts/route_overflow.py $(BUILD)/route/full_gcell.txt > $(BUILD)/route/full_gcell.log 2>&1; then \
+	  echo "the overflow check passed a gcell over capacity"; exit 1; fi
+	grep -m1 '^FAIL: M2 gcell at (0.00, 0.00) um uses 99 of' $(BUILD)/route/full_gcell.log
 
 # A netlist with an instance named as a net cannot be read back.
 netlist-names: $(BUILD)/final/rce.odb
