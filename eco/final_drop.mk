@@ -12,7 +12,7 @@ BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 FINAL_RTL_FILES  = $(addprefix $(FINAL)/,$(RTL_FILES))
 FINAL_TB_FILES   = $(addprefix $(FINAL)/,$(BENCH_FILES))
 
-.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth
+.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout
 
 # =============================================================================
 # Patched copies
@@ -86,11 +86,15 @@ final-bench-runs: $(FINAL_BENCH)/obj/rce_tb
 final-bench: final-bench-runs final-bench-four-state
 
 # =============================================================================
-# Sizing
+# Sizing and layout
 # =============================================================================
 
 # The project's synthesis rule, on the patched copy
 final-synth: $(FINAL)/patched
 	$(MAKE) --no-print-directory synth BUILD=$(FINAL) RTL_FILES="$(FINAL_RTL_FILES)"
+
+# The base revision's flow, settings, outline and pins on the patched copy
+final-layout: $(FINAL)/patched
+	$(MAKE) --no-print-directory final BUILD=$(FINAL) RTL_FILES="$(FINAL_RTL_FILES)"
 
 include tools/final_drop.mk
