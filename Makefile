@@ -56,6 +56,7 @@ include tools/flow.mk
 include tools/reset_x.mk
 include tools/scan_shift.mk
 include eco/final_drop.mk
+include tools/views.mk
 
 # =============================================================================
 # Stages
@@ -216,6 +217,65 @@ ir-drop-fails:
 	@if python3 scripts/ir_drop.py $(BUILD)/ir_cases signoff/rce.limits.toml > $(BUILD)/ir_cases.log 2>&1; then \
 	  echo "the IR-drop check passed results without VSS"; exit 1; fi
 	grep -m1 '^FAIL: VSS: .* is missing' $(BUILD)/ir_cases.log
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+BASE_BUILD   ?= build/rce
+FINAL_BUILD  ?= build/final
+LAYOUT_FILES  = $(addprefix $(1)/final/rce.,odb def v gds)
+VIEW_FILES    = $(addprefix $(1)/views/,layout.sha rce.gds rce.v rce.lef rce_pins.txt rce_pin_order.tcl \
+                  rce_func.sdc rce_shift.sdc rce_model.sdc \
+                  $(foreach corner,$(VIEW_CORNERS),rce_$(corner).lib rce_$(corner).spef))
+
+.PHONY: views views-base views-final
+
+views-base: $(call VIEW_FILES,$(BASE_BUILD))
+views-final: $(call VIEW_FILES,$(FINAL_BUILD))
+
+# BUILD given on the command line names the one revision to write.
+ifeq ($(origin BUILD),command line)
+views: $(call VIEW_FILES,$(BUILD))
+else
+views: views-base views-final
+endif
+
+# The views only read the layout, so it is no prerequisite, and make never
+# runs the flow from here. Its content decides when they are written again.
+%/views/layout.sha: FORCE
+	@for file in $(call LAYOUT_FILES,$*); do \
+	  test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
+	$(call content_stamp,$(call LAYOUT_FILES,$*),)
+
+%/views/rce.gds: %/views/layout.sha
+	cp $*/final/rce.gds $@
+
+%/views/rce.v: %/views/layout.sha
+	cp $*/final/rce.v $@
+
+%/views/rce_pins.txt: %/views/layout.sha scripts/pin_table.py scripts/layout_pins.py
+	python3 scripts/pin_table.py $*/final/rce.def $@
+
+%/views/rce_pin_order.tcl: flow/rce_pin_order.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+%/views/rce_func.sdc: constraints/rce_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+%/views/rce_shift.sdc: constraints/rce_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written from the functional constraints without
+# the driving cell, since a model writer can count its delay into every arc
+# (about 25 ps from the clock port).
+%/views/rce_model.sdc: constraints/rce_func.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell' $< > $@
+	! grep -n set_driving_cell $@
 
 # =============================================================================
 # CI
