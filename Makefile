@@ -228,8 +228,9 @@ LAYOUT_FILES  = $(addprefix $(1)/final/rce.,odb def v gds)
 VIEW_FILES    = $(addprefix $(1)/views/,layout.sha rce.gds rce.v rce.lef rce_pins.txt rce_pin_order.tcl \
                   rce_func.sdc rce_shift.sdc rce_model.sdc \
                   $(foreach corner,$(VIEW_CORNERS),rce_$(corner).lib rce_$(corner).spef))
+LEF_PINS      = python3 scripts/check_lef_pins.py
 
-.PHONY: views views-base views-final
+.PHONY: views views-base views-final lef-pins lef-pins-fails
 
 views-base: $(call VIEW_FILES,$(BASE_BUILD))
 views-final: $(call VIEW_FILES,$(FINAL_BUILD))
@@ -276,6 +277,29 @@ endif
 	@mkdir -p $(@D)
 	grep -v -E '^\s*set_driving_cell' $< > $@
 	! grep -n set_driving_cell $@
+
+# Pins of the two revisions' abstracts, and of each against its layout. The
+# check builds no view, so a missing one fails it.
+lef-pins:
+	$(LEF_PINS) $(BASE_BUILD)/views/rce.lef $(BASE_BUILD)/final/rce.def \
+	  $(FINAL_BUILD)/views/rce.lef $(FINAL_BUILD)/final/rce.def
+
+# The check must fail on a copy of the base abstract with rsp_data[17] moved
+# along its edge, both against the base abstract and against the layout,
+# and on an abstract that is missing.
+LEF_CASES := $(BASE_BUILD)/views/cases
+
+lef-pins-fails: $(BASE_BUILD)/views/rce.lef
+	@mkdir -p $(LEF_CASES) && rm -f $(LEF_CASES)/missing.lef
+	awk -f tests/cases/lef_pins/moved_pin.awk $< > $(LEF_CASES)/moved_pin.lef
+	! cmp -s $< $(LEF_CASES)/moved_pin.lef
+	@if $(LEF_PINS) $< $(BASE_BUILD)/final/rce.def $(LEF_CASES)/moved_pin.lef $(BASE_BUILD)/final/rce.def \
+	  > $(LEF_CASES)/moved_pin.log 2>&1; then echo "the LEF pin check passed a moved pin"; exit 1; fi
+	grep -m1 -E '^FAIL: \S+ against \S+: pin rsp_data\[17\] has other shapes' $(LEF_CASES)/moved_pin.log
+	grep -m1 -E '^FAIL: \S+ and \S+: pin rsp_data\[17\] has other shapes' $(LEF_CASES)/moved_pin.log
+	@if $(LEF_PINS) $< $(BASE_BUILD)/final/rce.def $(LEF_CASES)/missing.lef $(BASE_BUILD)/final/rce.def \
+	  > $(LEF_CASES)/missing.log 2>&1; then echo "the LEF pin check passed a missing abstract"; exit 1; fi
+	grep -m1 -E '^FAIL: \S+/missing.lef is missing' $(LEF_CASES)/missing.log
 
 # =============================================================================
 # CI
