@@ -56,6 +56,7 @@ include tools/flow.mk
 include tools/reset_x.mk
 include tools/scan_shift.mk
 include eco/final_drop.mk
+include tools/views.mk
 
 # =============================================================================
 # Stages
@@ -227,6 +228,89 @@ ir-drop-fails:
 	@if python3 scripts/ir_drop.py $(BUILD)/ir_cases signoff/rce.limits.toml > $(BUILD)/ir_cases.log 2>&1; then \
 	  echo "the IR-drop check passed results without VSS"; exit 1; fi
 	grep -m1 '^FAIL: VSS: .* is missing' $(BUILD)/ir_cases.log
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+BASE_BUILD   ?= build/rce
+FINAL_BUILD  ?= build/final
+LAYOUT_FILES  = $(addprefix $(1)/final/rce.,odb def v gds)
+VIEW_FILES    = $(addprefix $(1)/views/,layout.sha rce.gds rce.v rce.lef rce_pins.txt rce_pin_order.tcl \
+                  rce_func.sdc rce_shift.sdc rce_model.sdc \
+                  $(foreach corner,$(VIEW_CORNERS),rce_$(corner).lib rce_$(corner).spef))
+LEF_PINS      = python3 scripts/check_lef_pins.py
+
+.PHONY: views views-base views-final lef-pins lef-pins-fails
+
+views-base: $(call VIEW_FILES,$(BASE_BUILD))
+views-final: $(call VIEW_FILES,$(FINAL_BUILD))
+
+# BUILD given on the command line names the one revision to write.
+ifeq ($(origin BUILD),command line)
+views: $(call VIEW_FILES,$(BUILD))
+else
+views: views-base views-final
+endif
+
+# The views only read the layout, so it is no prerequisite, and make never
+# runs the flow from here. Its content decides when they are written again.
+%/views/layout.sha: FORCE
+	@for file in $(call LAYOUT_FILES,$*); do \
+	  test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
+	$(call content_stamp,$(call LAYOUT_FILES,$*),)
+
+%/views/rce.gds: %/views/layout.sha
+	cp $*/final/rce.gds $@
+
+%/views/rce.v: %/views/layout.sha
+	cp $*/final/rce.v $@
+
+%/views/rce_pins.txt: %/views/layout.sha scripts/pin_table.py scripts/layout_pins.py
+	python3 scripts/pin_table.py $*/final/rce.def $@
+
+%/views/rce_pin_order.tcl: flow/rce_pin_order.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+%/views/rce_func.sdc: constraints/rce_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+%/views/rce_shift.sdc: constraints/rce_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written from the functional constraints without
+# the driving cell, since a model writer can count its delay into every arc
+# (about 25 ps from the clock port).
+%/views/rce_model.sdc: constraints/rce_func.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell' $< > $@
+	! grep -n set_driving_cell $@
+
+# Pins of the two revisions' abstracts, and of each against its layout. The
+# check builds no view, so a missing one fails it.
+lef-pins:
+	$(LEF_PINS) $(BASE_BUILD)/views/rce.lef $(BASE_BUILD)/final/rce.def \
+	  $(FINAL_BUILD)/views/rce.lef $(FINAL_BUILD)/final/rce.def
+
+# The check must fail on a copy of the base abstract with rsp_data[17] moved
+# along its edge, both against the base abstract and against the layout,
+# and on an abstract that is missing.
+LEF_CASES := $(BASE_BUILD)/views/cases
+
+lef-pins-fails: $(BASE_BUILD)/views/rce.lef
+	@mkdir -p $(LEF_CASES) && rm -f $(LEF_CASES)/missing.lef
+	awk -f tests/cases/lef_pins/moved_pin.awk $< > $(LEF_CASES)/moved_pin.lef
+	! cmp -s $< $(LEF_CASES)/moved_pin.lef
+	@if $(LEF_PINS) $< $(BASE_BUILD)/final/rce.def $(LEF_CASES)/moved_pin.lef $(BASE_BUILD)/final/rce.def \
+	  > $(LEF_CASES)/moved_pin.log 2>&1; then echo "the LEF pin check passed a moved pin"; exit 1; fi
+	grep -m1 -E '^FAIL: \S+ against \S+: pin rsp_data\[17\] has other shapes' $(LEF_CASES)/moved_pin.log
+	grep -m1 -E '^FAIL: \S+ and \S+: pin rsp_data\[17\] has other shapes' $(LEF_CASES)/moved_pin.log
+	@if $(LEF_PINS) $< $(BASE_BUILD)/final/rce.def $(LEF_CASES)/missing.lef $(BASE_BUILD)/final/rce.def \
+	  > $(LEF_CASES)/missing.log 2>&1; then echo "the LEF pin check passed a missing abstract"; exit 1; fi
+	grep -m1 -E '^FAIL: \S+/missing.lef is missing' $(LEF_CASES)/missing.log
 
 # =============================================================================
 # CI
