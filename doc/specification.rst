@@ -18,9 +18,12 @@ crossbar's port status and returns an output port and a virtual channel. Its
 ports, registers and routing rules are given in the Interface Datasheet.
 
 The block is one flat level, ``rce``, in ASAP7 with eight ``fakeram_256x64``
-SRAMs and about 48,000 standard cells. A hierarchy would add boundary
-budgets for one clock and four identical pipes without shortening the run
-time. Synthesis keeps the instance names ``u_pipe0`` to ``u_pipe3`` and
+SRAMs. With ``NONMIN_CANDIDATES`` at 6, the top of its range, synthesis gives
+34,532 cells, and scan, the clock tree, hold repair and taps bring the routed
+block to 45,084 (whole sign-off run of commit 933d4e7). That measured size
+replaces the first estimate of about 48,000 cells as the plan. A hierarchy
+would add boundary budgets for one clock and four identical pipes without
+shortening the run time. Synthesis keeps the instance names ``u_pipe0`` to ``u_pipe3`` and
 their units, so that the floorplan scripts can find each pipe's cells.
 
 Two revisions are delivered. The base revision ignores the ``ordered``
