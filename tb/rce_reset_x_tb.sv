@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// rce_reset_x_tb.sv : four-state reset, sweep and first request
+// rce_reset_x_tb.sv : four-state reset, sweep and first requests
 // -----------------------------------------------------------------------------
 module rce_reset_x_tb;
 
@@ -87,6 +87,23 @@ module rce_reset_x_tb;
 
   // Every switch port alive, load 1, credits 7
   localparam logic [7:0]  STATUS_BYTE   = 8'hE3;
+
+  // Traffic run, with +ordered_ports=MASK (hex)
+  // One request on every port, with the ordered bit set on the ports of the
+  // mask, to the group of a route entry with four minimal exits to local
+  // ports. An unordered request takes exit 0, the lowest of four equal
+  // scores, and an ordered one takes the exit of its flow hash.
+  localparam logic [5:0]  EXIT_PORTS [4] = '{6'd40, 6'd41, 6'd42, 6'd43};
+  localparam logic [1:0]  EXIT_HOPS     = 2'd1;
+
+  bit                     traffic_run;
+  logic [15:0]            ordered_ports;
+
+  initial begin
+    traffic_run = $value$plusargs("ordered_ports=%h", ordered_ports);
+    if (!traffic_run)
+      ordered_ports = '0;
+  end
 
   // ===========================================================================
   // Clock and cycle count
@@ -196,14 +213,12 @@ module rce_reset_x_tb;
   // last_accepted
   int last_accepted;
 
-  task automatic send_packet(logic [31:0] header, logic [31:0] data);
-    logic [31:0] words [2];
-    words = '{header, data};
+  task automatic send_packet(logic [31:0] words [$]);
     @(negedge clk);
     cfg_in_valid = 1'b1;
     foreach (words[index]) begin
       cfg_in_data = words[index];
-      cfg_in_last = (index == 1);
+      cfg_in_last = (index == words.size() - 1);
       do
         next_cycle();
       while (cfg_in_ready !== 1'b1);
@@ -221,56 +236,12 @@ module rce_reset_x_tb;
   logic [31:0] answer;
   logic [15:0] expected;
 
-  initial begin
-    rst_n           = 1'b0;
-    req_valid       = '0;
-    req_data        = '0;
-    xbar_status     = {SWITCH_PORTS{STATUS_BYTE}};
-    cfg_in_valid    = 1'b0;
-    cfg_in_last     = 1'b0;
-    cfg_in_data     = '0;
-    cfg_out_ready   = 1'b1;
-    test_mode       = 1'b0;
-    scan_en         = 1'b0;
-    scan_in         = '0;
-    enable_written  = 1'b0;
-    request_offered = 1'b0;
+  // ===========================================================================
+  // Requests
+  // ===========================================================================
 
-    // Reset
-    do
-      next_cycle();
-    while (cycle <= RESET_UNTIL);
-    $display("INFO cycle %0d: internal reset released", cycle);
-
-    // Clearing sweep
-    started = cycle;
-    while (cfg_in_ready !== 1'b1) begin
-      next_cycle();
-      if (cycle - started > SWEEP_LIMIT)
-        fail($sformatf("cfg_in_ready still low %0d cycles after reset", SWEEP_LIMIT));
-    end
-    $display("INFO cycle %0d: cfg_in_ready rose", cycle);
-
-    // CTRL.enable
-    send_packet({OP_REG_WRITE, 2'd0, 10'd0, 8'd0, REG_CTRL}, 32'h0000_0001);
-    enable_written = 1'b1;
-    accepted       = last_accepted;
-    answered       = 1'b0;
-    do begin
-      next_cycle();
-      if (cfg_out_valid && cfg_out_last) begin
-        answered = 1'b1;
-        answer   = cfg_out_data;
-      end
-      if (cycle - accepted > ENABLE_LIMIT)
-        fail($sformatf("%0d cycles after the CTRL write, answered %b and req_ready %b",
-                       ENABLE_LIMIT, answered, req_ready));
-    end while (!answered || req_ready !== '1);
-    if (answer !== {OP_REG_WRITE, 2'd0, 6'd0, RESULT_OK, 8'd0, REG_CTRL})
-      fail($sformatf("CTRL write answered %h", answer));
-    $display("INFO cycle %0d: req_ready high on all ports, CTRL write answered %h", cycle, answer);
-
-    // One request
+  // One request from port 5, answered on its own switch port
+  task automatic one_request();
     @(negedge clk);
     request_offered                = 1'b1;
     req_valid[PORT]                = 1'b1;
@@ -302,6 +273,154 @@ module rce_reset_x_tb;
       fail($sformatf("response %h, expected %h", rsp_data[16*PORT +: 16], expected));
     $display("INFO cycle %0d: response %h to the request accepted in cycle %0d",
              cycle, rsp_data[16*PORT +: 16], accepted);
+  endtask
+
+  // Flow hash of section 8.1 of the interface for engine port i
+  function automatic logic [1:0] flow_hash(int port);
+    logic [3:0] engine_port;
+    engine_port = 4'(port);
+    return DST_GROUP[1:0] ^ DST_GROUP[3:2] ^ DST_GROUP[5:4] ^ DST_GROUP[7:6] ^ {1'b0, DST_GROUP[8]}
+         ^ DST_ROUTER[1:0] ^ DST_ROUTER[3:2] ^ {1'b0, DST_ROUTER[4]}
+         ^ DST_ENDPOINT[1:0] ^ DST_ENDPOINT[3:2] ^ engine_port[1:0] ^ engine_port[3:2];
+  endfunction
+
+  function automatic logic [63:0] route_entry();
+    logic [63:0] entry;
+    entry = '0;
+    for (int slot = 0; slot < 4; slot++)
+      entry[9*slot +: 9] = {EXIT_HOPS, 1'b1, EXIT_PORTS[slot]};
+    entry[54] = 1'b1;
+    entry[63] = ^entry[62:0];
+    return entry;
+  endfunction
+
+  task automatic write_route_entry();
+    logic [63:0] entry;
+    entry = route_entry();
+    send_packet('{{OP_ROUTE_WRITE, 2'd0, 10'd0, 7'd0, DST_GROUP}, entry[31:0], entry[63:32]});
+    accepted = last_accepted;
+    do begin
+      next_cycle();
+      if (cycle - accepted > ENABLE_LIMIT)
+        fail("no answer to the route write");
+    end while (!(cfg_out_valid && cfg_out_last));
+    if (cfg_out_data !== {OP_ROUTE_WRITE, 2'd0, 6'd0, RESULT_OK, 7'd0, DST_GROUP})
+      fail($sformatf("route write answered %h", cfg_out_data));
+    $display("INFO cycle %0d: route entry %h of group %0d written", cycle, entry, DST_GROUP);
+  endtask
+
+  // One request on every port at once. Each pipe grants its ports in the
+  // order 0 to 3 from the pointer's reset value, so local port k is answered
+  // k cycles after the latency.
+  task automatic every_port();
+    logic [15:0] expected_data  [ENGINE_PORTS];
+    int          expected_cycle [ENGINE_PORTS];
+    logic [15:0] answered_ports;
+    logic [7:0]  tag;
+
+    @(negedge clk);
+    request_offered = 1'b1;
+    for (int port = 0; port < ENGINE_PORTS; port++) begin
+      tag                         = TAG ^ 8'(port);
+      req_data[40*port +: 9]      = DST_GROUP;
+      req_data[40*port + 9 +: 5]  = DST_ROUTER;
+      req_data[40*port + 14 +: 4] = DST_ENDPOINT;
+      req_data[40*port + 21]      = ordered_ports[port];
+      req_data[40*port + 22 +: 2] = CUR_VC;
+      req_data[40*port + 32 +: 8] = tag;
+      expected_data[port] = {tag, CUR_VC, ordered_ports[port] ? EXIT_PORTS[flow_hash(port)] : EXIT_PORTS[0]};
+    end
+    req_valid = '1;
+    next_cycle();
+    if (req_ready !== '1)
+      fail($sformatf("req_ready is %b when every port offers a request", req_ready));
+    accepted = cycle;
+    for (int port = 0; port < ENGINE_PORTS; port++)
+      expected_cycle[port] = accepted + LATENCY + port % 4;
+    @(negedge clk);
+    req_valid = '0;
+    req_data  = '0;
+
+    answered_ports = '0;
+    do begin
+      next_cycle();
+      for (int port = 0; port < ENGINE_PORTS; port++) begin
+        if (rsp_valid[port] !== 1'b1)
+          continue;
+        if (answered_ports[port])
+          fail($sformatf("second response on port %0d", port));
+        if (cycle != expected_cycle[port])
+          fail($sformatf("response on port %0d in cycle %0d, expected in cycle %0d",
+                         port, cycle, expected_cycle[port]));
+        if (rsp_data[16*port +: 16] !== expected_data[port])
+          fail($sformatf("response %h on port %0d, expected %h",
+                         rsp_data[16*port +: 16], port, expected_data[port]));
+        answered_ports[port] = 1'b1;
+      end
+      if (cycle - accepted > ANSWER_LIMIT)
+        fail($sformatf("no response on ports %b", ~answered_ports));
+    end while (answered_ports !== '1);
+    $display("INFO cycle %0d: %0d responses, ordered on ports %h", cycle, ENGINE_PORTS, ordered_ports);
+  endtask
+
+  initial begin
+    rst_n           = 1'b0;
+    req_valid       = '0;
+    req_data        = '0;
+    xbar_status     = {SWITCH_PORTS{STATUS_BYTE}};
+    cfg_in_valid    = 1'b0;
+    cfg_in_last     = 1'b0;
+    cfg_in_data     = '0;
+    cfg_out_ready   = 1'b1;
+    test_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    enable_written  = 1'b0;
+    request_offered = 1'b0;
+
+    // Reset
+    do
+      next_cycle();
+    while (cycle <= RESET_UNTIL);
+    $display("INFO cycle %0d: internal reset released", cycle);
+
+    // Clearing sweep
+    started = cycle;
+    while (cfg_in_ready !== 1'b1) begin
+      next_cycle();
+      if (cycle - started > SWEEP_LIMIT)
+        fail($sformatf("cfg_in_ready still low %0d cycles after reset", SWEEP_LIMIT));
+    end
+    $display("INFO cycle %0d: cfg_in_ready rose", cycle);
+
+    // Route entry of the destination group
+    if (traffic_run)
+      write_route_entry();
+
+    // CTRL.enable
+    send_packet('{{OP_REG_WRITE, 2'd0, 10'd0, 8'd0, REG_CTRL}, 32'h0000_0001});
+    enable_written = 1'b1;
+    accepted       = last_accepted;
+    answered       = 1'b0;
+    do begin
+      next_cycle();
+      if (cfg_out_valid && cfg_out_last) begin
+        answered = 1'b1;
+        answer   = cfg_out_data;
+      end
+      if (cycle - accepted > ENABLE_LIMIT)
+        fail($sformatf("%0d cycles after the CTRL write, answered %b and req_ready %b",
+                       ENABLE_LIMIT, answered, req_ready));
+    end while (!answered || req_ready !== '1);
+    if (answer !== {OP_REG_WRITE, 2'd0, 6'd0, RESULT_OK, 8'd0, REG_CTRL})
+      fail($sformatf("CTRL write answered %h", answer));
+    $display("INFO cycle %0d: req_ready high on all ports, CTRL write answered %h", cycle, answer);
+
+    // Requests
+    if (traffic_run)
+      every_port();
+    else
+      one_request();
 
     repeat (8)
       next_cycle();
