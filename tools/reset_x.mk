@@ -6,7 +6,7 @@ POPPY        ?= poppy
 FLOW_HOME    ?= /opt/orfs/flow
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-RESET_X      := build/reset-x
+RESET_X      := $(BUILD)/reset-x
 RESET_X_BAD  := $(RESET_X)/bad/rce_config.sv
 RESET_X_TB   := tb/fakeram_256x64_model.sv \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -17,17 +17,22 @@ RESET_X_TB   := tb/fakeram_256x64_model.sv \
 # the clock gate's latch as the kit models it.
 RESET_X_SIM   = timeout 300 $(POPPY) sim --top rce_reset_x_tb --timescale 1ns/1ps --threads 2 --build-threads 2
 
-.PHONY: reset-x reset-x-fails
+.PHONY: reset-x reset-x-fails reset-x-final reset-x-final-fails
+
+# $(1): sources, $(2): log, $(3): plusargs
+define reset_x_run
+	@mkdir -p $(dir $(2))
+	@$(RESET_X_SIM) $(1) $(RESET_X_TB) $(3) > $(2) 2>&1; \
+	  status=$$?; grep -E '^(INFO|ERROR|BENCH)' $(2); echo "poppy exit $$status"; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(2) && ! grep -q '^ERROR' $(2)
+endef
 
 # =============================================================================
 # Reset from X
 # =============================================================================
 
 reset-x:
-	@mkdir -p $(RESET_X)
-	@$(RESET_X_SIM) $(RTL_FILES) $(RESET_X_TB) > $(RESET_X)/reset_x.log 2>&1; \
-	  status=$$?; grep -E '^(INFO|ERROR|BENCH)' $(RESET_X)/reset_x.log; echo "poppy exit $$status"; \
-	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(RESET_X)/reset_x.log && ! grep -q '^ERROR' $(RESET_X)/reset_x.log
+	$(call reset_x_run,$(RTL_FILES),$(RESET_X)/reset_x.log,)
 
 # =============================================================================
 # Failing case
@@ -42,3 +47,39 @@ reset-x-fails:
 	@if $(RESET_X_SIM) $(subst rtl/rce_config.sv,$(RESET_X_BAD),$(RTL_FILES)) $(RESET_X_TB) \
 	  > $(RESET_X)/bad/reset_x.log 2>&1; then echo "the reset simulation passed a CTRL gate without reset"; exit 1; fi
 	grep -m1 -E 'cycle [0-9]+: req_ready is unknown' $(RESET_X)/bad/reset_x.log
+
+# =============================================================================
+# Final drop with ordered traffic
+# =============================================================================
+
+# Ports whose request carries the ordered bit. Half of each pipe's ports
+# keep unordered requests, so both choices meet in one pipe.
+RESET_X_ORDERED ?= a5a5
+RESET_X_FINAL    = $(FINAL)/reset-x
+RESET_X_TRAFFIC  = +ordered_ports=$(RESET_X_ORDERED)
+RESET_X_EXIT    := response [0-9a-f]+ on port [0-9]+, expected [0-9a-f]+
+
+reset-x-final: final-rtl
+	$(call reset_x_run,$(FINAL_RTL_FILES),$(RESET_X_FINAL)/reset_x.log,$(RESET_X_TRAFFIC))
+
+# $(1): case under tests/cases/reset_x, $(2): expected message
+define reset_x_final_case
+	@mkdir -p $(RESET_X_FINAL)/$(1)
+	sed -f tests/cases/reset_x/$(1).sed $(FINAL)/rtl/rce_config.sv > $(RESET_X_FINAL)/$(1)/rce_config.sv
+	! cmp -s $(FINAL)/rtl/rce_config.sv $(RESET_X_FINAL)/$(1)/rce_config.sv
+	@if $(RESET_X_SIM) $(subst $(FINAL)/rtl/rce_config.sv,$(RESET_X_FINAL)/$(1)/rce_config.sv,$(FINAL_RTL_FILES)) \
+	  $(RESET_X_TB) $(RESET_X_TRAFFIC) > $(RESET_X_FINAL)/$(1)/reset_x.log 2>&1; then \
+	  echo "the ordered reset run passed the case $(1)"; exit 1; fi
+	grep -m1 -E '$(2)' $(RESET_X_FINAL)/$(1)/reset_x.log
+endef
+
+# The run must fail on the CTRL gate without reset, on a down latch without
+# reset, which only an ordered lookup reads, and on the base RTL, which
+# routes an ordered request by score.
+reset-x-final-fails: final-rtl
+	$(call reset_x_final_case,ctrl_gate_without_reset,cycle [0-9]+: req_ready is unknown)
+	$(call reset_x_final_case,down_latch_without_reset,cycle [0-9]+: rsp_data of port [0-9]+ is unknown)
+	@mkdir -p $(RESET_X_FINAL)/ordered_on_base
+	@if $(RESET_X_SIM) $(RTL_FILES) $(RESET_X_TB) $(RESET_X_TRAFFIC) > $(RESET_X_FINAL)/ordered_on_base/reset_x.log 2>&1; then \
+	  echo "the ordered reset run passed the base RTL"; exit 1; fi
+	grep -m1 -E 'cycle [0-9]+: $(RESET_X_EXIT)' $(RESET_X_FINAL)/ordered_on_base/reset_x.log
