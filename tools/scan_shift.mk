@@ -5,7 +5,8 @@
 POPPY          ?= poppy
 FLOW_HOME      ?= /opt/orfs/flow
 
-SCAN_SHIFT     := build/scan-shift
+SCAN_SHIFT     := $(BUILD)/scan-shift
+SCAN_THREADS   ?= 4
 SCAN_NETLIST   ?= $(BUILD)/final/rce.v
 SCAN_CHAINS    ?= $(BUILD)/place/scan_chains.txt
 CELL_MODELS    := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
@@ -13,7 +14,7 @@ CELL_MODELS    := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # Zero-delay netlist run from X, so a broken or unclocked stage shows as X
 # at scan_out.
 SCAN_SHIFT_SIM  = timeout 900 $(POPPY) sim --top rce_scan_shift_tb --timescale 1ns/1ps -nospecify \
-                  --threads 4 --build-threads 4
+                  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS)
 
 .PHONY: scan-shift scan-shift-fails
 
