@@ -230,6 +230,47 @@ ir-drop-fails:
 	grep -m1 '^FAIL: VSS: .* is missing' $(BUILD)/ir_cases.log
 
 # =============================================================================
+# Own checks of the final drop
+# =============================================================================
+
+FINAL_LAYOUT      ?= $(FINAL)
+FINAL_SIGNOFF_OUT ?= build/signoff/rce_final
+FLOORPLAN_FROZEN   = python3 scripts/floorplan_frozen.py
+FROZEN_BASE        = $(BASE_BUILD)/final/rce.def
+FROZEN_FINAL       = $(FINAL_BUILD)/final/rce.def
+FROZEN_CASES       = $(FINAL_BUILD)/frozen
+
+OWN_CHECKS_FINAL  := floorplan-frozen floorplan-frozen-fails \
+                     $(filter-out reset-x reset-x-fails,$(OWN_CHECKS)) reset-x-final reset-x-final-fails
+
+.PHONY: own-checks-final floorplan-frozen floorplan-frozen-fails
+
+# The checks of the base layout run on the final drop's layout and sign-off
+# run. The layout is taken as it stands (-o), so that no check starts the
+# flow, and a missing file fails the check that reads it.
+own-checks-final:
+	$(MAKE) --no-print-directory -k $(foreach file,route/rce.odb final/rce.odb,-o $(FINAL_LAYOUT)/$(file)) \
+	  BUILD=$(FINAL_LAYOUT) FINAL_BUILD=$(FINAL_LAYOUT) SIGNOFF_OUT=$(FINAL_SIGNOFF_OUT) $(OWN_CHECKS_FINAL)
+
+# The final drop keeps the base layout's SRAMs, rows and power grid.
+floorplan-frozen:
+	$(FLOORPLAN_FROZEN) $(FROZEN_BASE) $(FROZEN_FINAL)
+
+# The check must fail on a copy of the final DEF with one SRAM moved up by
+# four rows, and on a DEF that is missing.
+floorplan-frozen-fails:
+	@mkdir -p $(FROZEN_CASES) && rm -f $(FROZEN_CASES)/missing.def
+	sed -f tests/cases/floorplan_frozen/moved_sram.sed $(FROZEN_FINAL) > $(FROZEN_CASES)/moved_sram.def
+	! cmp -s $(FROZEN_FINAL) $(FROZEN_CASES)/moved_sram.def
+	@if $(FLOORPLAN_FROZEN) $(FROZEN_BASE) $(FROZEN_CASES)/moved_sram.def > $(FROZEN_CASES)/moved_sram.log 2>&1; then \
+	  echo "the floorplan check passed a moved SRAM"; exit 1; fi
+	grep -m1 -E '^FAIL: SRAM: u_pipe2\.u_route_table\.u_bank1\.u_ram is placed at \(209\.466 9\.264\) N in \S+ and at \(209\.466 10\.344\) N' \
+	  $(FROZEN_CASES)/moved_sram.log
+	@if $(FLOORPLAN_FROZEN) $(FROZEN_BASE) $(FROZEN_CASES)/missing.def > $(FROZEN_CASES)/missing.log 2>&1; then \
+	  echo "the floorplan check passed a missing DEF"; exit 1; fi
+	grep -m1 -E '^FAIL: \S+/missing.def is missing' $(FROZEN_CASES)/missing.log
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
