@@ -92,6 +92,8 @@ def special_wiring(net, tokens, path, number):
 
     while index < len(tokens):
         word = tokens[index]
+
+        # Path on one layer, with vias at its points
         if word == "NEW" or (word == "+" and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD")):
             index += 1 if word == "NEW" else 2
             if tokens[index - 1] == "SHIELD":
@@ -128,6 +130,8 @@ def special_wiring(net, tokens, path, number):
                     index += 8
                 shapes.add(("via", net, via, shape, previous))
             continue
+
+        # Rectangle or polygon
         if word == "+" and tokens[index + 1] in ("RECT", "POLYGON"):
             kind, layer = tokens[index + 1], tokens[index + 2]
             index += 3
@@ -139,10 +143,9 @@ def special_wiring(net, tokens, path, number):
                 corners.append(corner)
             shapes.add((kind.lower(), net, layer, "", tuple(corners)))
             continue
-        if word == "+" and tokens[index + 1] in ("USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP"):
-            index += 3
-            continue
-        if word == "+" and tokens[index + 1] == "VOLTAGE":
+
+        # Net properties
+        if word == "+" and tokens[index + 1] in ("USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE"):
             index += 3
             continue
         raise DefError(f"{path}:{number}: {net}: token {word} {' '.join(tokens[index + 1:index + 3])} not understood")
@@ -243,6 +246,12 @@ def outline(die, units):
     return " ".join(f"({microns(x, units)} {microns(y, units)})" for x, y in zip(die[::2], die[1::2]))
 
 
+def row_text(row, units):
+    site, x, y, orientation = row[:4]
+    text = f"row of {site} at ({microns(int(x), units)} {microns(int(y), units)}) {orientation}"
+    return text + (" " + " ".join(row[4:]) if len(row) > 4 else "")
+
+
 def shape_text(shape, units):
     kind, net = shape[0], shape[1]
     if kind == "wire":
@@ -252,7 +261,7 @@ def shape_text(shape, units):
                 f"({microns(end[0], units)} {microns(end[1], units)})")
     if kind == "via":
         via, style, (x, y) = shape[2:]
-        return f"{net} via {via} {style} at ({microns(x, units)} {microns(y, units)})".replace("  ", " ")
+        return f"{net} {style or 'wire'} via {via} at ({microns(x, units)} {microns(y, units)})"
     layer, style, corners = shape[2:]
     return f"{net} {kind} on {layer} " + " ".join(
         f"({microns(x, units)} {microns(y, units)})" for x, y in corners)
@@ -306,8 +315,8 @@ if len(layouts) == 2:
             print(f"ok:   {len(base_srams)} SRAMs alike in name, location and orientation")
 
         # Rows
-        differences = [f"row {' '.join(row)} only in {base_path}" for row in sorted(base_rows - final_rows)]
-        differences += [f"row {' '.join(row)} only in {final_path}" for row in sorted(final_rows - base_rows)]
+        differences = [f"{row_text(row, units)} only in {base_path}" for row in sorted(base_rows - final_rows)]
+        differences += [f"{row_text(row, units)} only in {final_path}" for row in sorted(final_rows - base_rows)]
         report("rows", differences)
         if not differences:
             print(f"ok:   {len(base_rows)} rows alike in site, origin, orientation and count")
