@@ -159,15 +159,27 @@ PORT_CLOCKS  = FINAL_DEF=$(BUILD)/final/rce.def SPEF_DIR=$(SIGNOFF_OUT)/parasiti
 OWN_CHECKS  := route-overflow route-overflow-fails netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
                vt-share vt-share-fails ir-drop ir-drop-fails reset-x reset-x-fails
 
-.PHONY: signoff own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-base signoff-final own-checks $(OWN_CHECKS)
 
-# The whole command runs first, and the checks read its parasitics and
-# figures. An open or failed verdict does not stop them.
-signoff: $(BUILD)/final/rce.odb
+# Both revisions, one whole sign-off at a time, then the views. Each command
+# runs first and its checks read its parasitics and figures. An open or
+# failed verdict does not stop them, but fails the target at the end.
+signoff: signoff-base signoff-final
+	$(MAKE) --no-print-directory views lef-pins lef-pins-fails
+	test "$$(cat build/signoff/rce.status)" = 0 && test "$$(cat build/signoff/rce_final.status)" = 0 \
+	  && test "$$(cat build/signoff/rce.checks)" = 0 && test "$$(cat build/signoff/rce_final.checks)" = 0
+
+signoff-base: $(BUILD)/final/rce.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/rce.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce.log 2>&1; \
 	  echo $$? > build/signoff/rce.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce.log
-	$(MAKE) -k own-checks; checks=$$?; test $$checks -eq 0 && test "$$(cat build/signoff/rce.status)" = 0
+	$(MAKE) --no-print-directory -k own-checks; echo $$? > build/signoff/rce.checks
+
+signoff-final: final-layout signoff-base
+	@mkdir -p $(FINAL_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/rce_final.toml --out $(FINAL_SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce_final.log 2>&1; \
+	  echo $$? > build/signoff/rce_final.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce_final.log
+	$(MAKE) --no-print-directory -k own-checks-final; echo $$? > build/signoff/rce_final.checks
 
 own-checks: $(OWN_CHECKS)
 
