@@ -226,5 +226,5 @@ function:
 	$(SIGNOFF) run signoff/rce.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff-function -j $(NUM_CORES)
 
-ci: function reset-x reset-x-fails place check-placed check-placed-fails \
+ci: function reset-x reset-x-fails final-range final-extra place check-placed check-placed-fails \
     check-floorplan check-floorplan-fails equivalence early

@@ -93,4 +93,73 @@ final-bench: final-bench-runs final-bench-four-state
 final-synth: $(FINAL)/patched
 	$(MAKE) --no-print-directory synth BUILD=$(FINAL) RTL_FILES="$(FINAL_RTL_FILES)"
 
+# =============================================================================
+# Other settings and the runs left out of sign-off
+# =============================================================================
+
+# NONMIN_CANDIDATES comes from a package constant that the RTL and the
+# reference model both read, and the bench's top has no parameter to pass
+# it on. Each setting therefore gets its own copy of the patched sources with
+# that one line rewritten, and the copy is refused if the line is not found.
+RANGE_SETTINGS := 2 6
+RANGE_RUNS     := +test=ordered,+seed=21 +test=ordered_detour,+seed=22
+BUILD_SETTING  := $(shell sed -n 's/^ *localparam int BUILD_NONMIN_CANDIDATES *= *\([0-9]*\);.*/\1/p' rtl/rce_pkg.sv)
+EXTRA_RUNS      = $(shell python3 -c 'import json; final = json.load(open("$(FINAL_DESIGN)"))["bench"]["plusargs"]; \
+                    print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"] if p not in final))')
+RANGE_OPTIONS  := $(BENCH_OPTIONS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
+RANGE_BENCHES   = $(foreach setting,$(sort $(RANGE_SETTINGS) $(BUILD_SETTING)),$(FINAL)/nonmin_$(setting)/obj/rce_tb)
+
+.PHONY: final-range final-extra final-range-benches
+.PRECIOUS: $(FINAL)/nonmin_%/patched
+
+$(FINAL)/nonmin_%/patched: $(FINAL)/patched
+	rm -rf $(@D) && mkdir -p $(@D)
+	cd $(FINAL) && cp --parents $(RTL_FILES) $(BENCH_FILES) nonmin_$*/
+	sed -i 's/^\(  localparam int BUILD_NONMIN_CANDIDATES = \)[0-9]*;/\1$*;/' $(@D)/rtl/rce_pkg.sv
+	grep -qx '  localparam int BUILD_NONMIN_CANDIDATES = $*;' $(@D)/rtl/rce_pkg.sv \
+	  || { echo "no setting line in $(@D)/rtl/rce_pkg.sv"; exit 1; }
+	touch $@
+
+# The C++ is compiled without optimization. The testbench's initial block
+# becomes one function of about 200,000 lines, which had not compiled after
+# 15 minutes at the default -Os, and these runs are short.
+$(FINAL)/nonmin_%/obj/rce_tb: $(FINAL)/nonmin_%/patched $(FINAL_MODELS)
+	rm -rf $(@D)
+	$(VERILATOR) $(RANGE_OPTIONS) -j $(NUM_CORES) --Mdir $(@D) -o rce_tb \
+	  $(FINAL_MODELS) $(addprefix $(FINAL)/nonmin_$*/,$(RTL_FILES) $(BENCH_FILES)) \
+	  > $(FINAL)/nonmin_$*/build.log 2>&1 || { tail -20 $(FINAL)/nonmin_$*/build.log; exit 1; }
+
+# One run of a setting's bench, named by its plusargs with commas for
+# spaces. It passes when the bench exits 0, its last line is BENCH PASS and
+# no line says BENCH FAIL, as in final-bench-runs.
+define range_run
+  plusargs="$${run//,/ }"; name=$${run#+}; name=$${name//,+/,}; log=$(FINAL)/nonmin_$$setting/$$name.log; \
+  timeout 60 $(FINAL)/nonmin_$$setting/obj/rce_tb $$plusargs +period_ns=$(FINAL_PERIOD) > $$log 2>&1; \
+  code=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+    echo "pass nonmin_$$setting $$name"; \
+  else \
+    echo "FAIL nonmin_$$setting $$name, exit $$code, see $$log"; status=1; \
+  fi
+endef
+
+# Both settings' benches build side by side, each on half the cores, since
+# the testbench's initial block compiles as one large function on one core.
+final-range-benches: $(FINAL)/patched
+	$(MAKE) --no-print-directory -j 2 $(RANGE_BENCHES) NUM_CORES=$$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 ))
+
+# The ordered runs at the lowest setting and at 6
+final-range: final-range-benches
+	@status=0; for setting in $(RANGE_SETTINGS); do for run in $(RANGE_RUNS); do \
+	  $(range_run); \
+	done; done; exit $$status
+
+# The runs of design.json that the final design description leaves out, at
+# the build's setting
+final-extra: final-range-benches
+	@test -n "$(EXTRA_RUNS)" || { echo "no runs left out of $(FINAL_DESIGN)"; exit 1; }
+	@status=0; setting=$(BUILD_SETTING); for run in $(EXTRA_RUNS); do \
+	  $(range_run); \
+	done; exit $$status
+
 include tools/final_drop.mk

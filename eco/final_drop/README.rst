@@ -95,10 +95,10 @@ the content of a patch or of a base file changes.
 ``designs/rce_final.json`` describes the patched design for sign-off. Sign-off
 takes twelve bench runs at most, so the final list drops the ``tables`` run
 and two random seeds of the base list to make room for the ``ordered``,
-``ordered_detour`` and ``ordered_recover`` runs. The description names the
-copies in ``build/final``, which exist only after ``make final-rtl``.
-Sign-off reads them when it checks the design, so ``make final-rtl`` must
-come first.
+``ordered_detour`` and ``ordered_recover`` runs. The three runs left out
+still run on the final drop in CI. The description names the copies in
+``build/final``, which exist only after ``make final-rtl``. Sign-off reads
+them when it checks the design, so ``make final-rtl`` must come first.
 
 4. Checks
 =========
@@ -149,6 +149,11 @@ Target                  Passes when
 ``final-bench-fails``   The ``ordered`` run fails on the base RTL, both on the ID and on
                         the exit of a flow
 ``final-rtl-fails``     The RTL patch refuses a base with one changed line of context
+``final-range``         The ``ordered`` and ``ordered_detour`` runs pass in Verilator
+                        with ``NONMIN_CANDIDATES`` set to 2 and to 6, each setting
+                        built in its own folder
+``final-extra``         The runs of ``design.json`` that the final list leaves out pass
+                        at the build's setting
 ``final-synth``         The patched RTL synthesizes with the project's script into
                         ``build/final/synth``
 ======================  ==================================================================
