@@ -146,7 +146,7 @@ endef
 # Both settings' benches build side by side, each on half the cores, since
 # the testbench's initial block compiles as one large function on one core.
 final-range-benches: $(FINAL)/patched
-	$(MAKE) --no-print-directory -j 2 $(RANGE_BENCHES) NUM_CORES=$$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 ))
+	$(MAKE) --no-print-directory -j $$(( $(NUM_CORES) > 1 ? 2 : 1 )) $(RANGE_BENCHES) NUM_CORES=$$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 ))
 
 # The ordered runs at the lowest setting and at 6
 final-range: final-range-benches
