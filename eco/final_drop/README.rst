@@ -38,6 +38,15 @@ the LFSR bits, so no port finder is added. The LFSR itself is not touched
 and steps once in the gather stage of every lookup as before, and that step
 loads the start registers from the LFSR again for the next lookup.
 
+With ``NONMIN_CANDIDATES`` of 2 there is no draw, and each pipe has a port
+finder of its own for the scan. Its start registers hold ``d`` in the
+predecoded form of a draw and load in every cycle, as the other registers
+of the gather stage do, so they need no clock gate. The scan takes slot 6,
+after the table slots. The slot is usable only for an ordered lookup and
+has no score, so the select stage leaves it out of the score compare and
+unordered lookups route as in the base revision. From 3 candidates on,
+the first draw runs the scan as above. The build uses 6.
+
 The down latch is a 64-bit register in the configuration unit. Each cycle it
 is set from the alive bits of the status bus, which hold the status of the
 previous cycle, and from the dead port of every pipe's lookup in the table
@@ -74,10 +83,9 @@ Select      None                                    Hash choice of the minimal e
 Each pipe gains 71 registers and one clock gate for the start registers,
 284 registers in all. The configuration unit gains the 64-bit latch and two
 3-bit delay lines for the clears of DOWN_LO and DOWN_HI, 70 registers, and
-returns the new ID.
-
-The port scan needs a random draw, so the final drop is built with
-``NONMIN_CANDIDATES`` of 3 or more. The build uses 6.
+returns the new ID. At 2 candidates each pipe has no clock gate for the
+start registers and gains 29 registers more: the finder's 22 start
+registers and the scan slot's usable bit and port in the select stage.
 
 The reference model routes ordered requests by the same rules from reset
 on, and the bench fails any ID other than 0x5243_0101. The runs of the base

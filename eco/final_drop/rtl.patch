@@ -206,7 +206,7 @@
      lookup_tag          <= request[REQ_TAG_LSB +: 8];
 --- a/rtl/rce_pipe.sv
 +++ b/rtl/rce_pipe.sv
-@@ -34,7 +34,10 @@
+@@ -34,12 +34,15 @@
    input  logic [8:0]   table_address,
    input  logic [63:0]  table_write_data,
    output logic [63:0]  table_read_data,
@@ -217,7 +217,13 @@
 +  output logic [5:0]   reroute_port
  );
  
-   localparam int SLOTS      = MINIMAL_EXITS + NONMIN_CANDIDATES;
+-  localparam int SLOTS      = MINIMAL_EXITS + NONMIN_CANDIDATES;
+   localparam int DRAWS      = NONMIN_CANDIDATES - 2;
+   localparam int DRAW_SLOTS = (DRAWS > 0) ? DRAWS : 1;
++  localparam int SLOTS      = EXITS + DRAW_SLOTS;
+ 
+   // Table port
+   logic [1:0]                              bank_enable;
 @@ -61,14 +64,26 @@
    logic [4:0]                              lookup_dst_router;
    logic [3:0]                              lookup_dst_endpoint;
@@ -453,24 +459,87 @@
        end
      end
  
-@@ -181,6 +212,7 @@
+@@ -180,10 +211,55 @@
+       assign {draw_port[draw], draw_cost[draw]} = |later_any ? first_later : first_any;
      end
    end
-   else begin : g_no_draws
-+    // With no draw there is no finder for the ordered port scan.
-     assign draw_found = 1'b0;
-     assign draw_port  = '0;
-     assign draw_cost  = '0;
+-  else begin : g_no_draws
+-    assign draw_found = 1'b0;
+-    assign draw_port  = '0;
+-    assign draw_cost  = '0;
++  else begin : g_scan
++    logic [GROUP-2:0]               later_offset;
++    logic [GROUP-1:0]               start_group;
++    logic [GROUP-1:1]               later_group;
++    logic [GROUP-1:0]               group_any;
++    logic [GROUP-1:0][PICK-1:0]     group_pick;
++    logic [GROUP-1:0]               masked_any;
++    logic [GROUP-1:0][PICK-1:0]     masked_pick;
++    logic [GROUP-1:0]               any_first_group;
++    logic [GROUP-1:0]               later_any;
++    logic [GROUP-1:0]               later_first_group;
++    logic [PORT_BITS+COST_BITS-1:0] first_any;
++    logic [PORT_BITS+COST_BITS-1:0] first_later;
++
++    // Start point of the ordered port scan
++    // With no draw the scan has a finder and start registers of its own, in
++    // the predecoded form of a draw. They load the hash start of the lookup
++    // in the table stage every cycle, as the other gather-stage registers
++    // do, so they need neither an enable nor a clock gate.
++    always_ff @(posedge clk) begin
++      later_offset <= (GROUP-1)'({GROUP{1'b1}} << scan_start[2:0]);
++      start_group  <= GROUP'(1) << scan_start[5:3];
++      later_group  <= (GROUP-1)'({GROUP{1'b1}} << scan_start[5:3]);
++    end
++
++    // First qualifying port at or after the start, cyclic, without cost
++    for (genvar group = 0; group < GROUP; group++) begin : g_group
++      logic [GROUP-1:0] ports;
++      logic [GROUP-1:0] masked;
++
++      assign ports              = qualify[GROUP*group +: GROUP];
++      assign masked             = ports & {1'b1, later_offset};
++      assign group_any[group]   = |ports;
++      assign masked_any[group]  = |masked;
++      assign group_pick[group]  = first_in_group(ports, '0);
++      assign masked_pick[group] = first_in_group(masked, '0);
++    end
++
++    assign any_first_group   = first_of_eight(group_any);
++    assign first_any         = {encode_eight(any_first_group), select_entry(any_first_group, group_pick)};
++    assign later_any         = ({later_group, 1'b0} & group_any) | (start_group & masked_any);
++    assign later_first_group = first_of_eight(later_any);
++    assign first_later       = {encode_eight(later_first_group),
++                                select_entry(later_first_group & start_group, masked_pick)
++                                | select_entry(later_first_group & ~start_group, group_pick)};
++
++    assign draw_found   = |group_any;
++    assign draw_port[0] = |later_any ? first_later[COST_BITS +: PORT_BITS] : first_any[COST_BITS +: PORT_BITS];
++    assign draw_cost    = '0;
+   end
+ 
+ endmodule
 --- a/rtl/rce_select.sv
 +++ b/rtl/rce_select.sv
-@@ -1,5 +1,5 @@
+@@ -1,12 +1,15 @@
  // -----------------------------------------------------------------------------
 -// rce_select.sv : minimum-score candidate select
 +// rce_select.sv : minimum-score and ordered-flow candidate select
  // -----------------------------------------------------------------------------
  module rce_select
    import rce_pkg::*;
-@@ -16,6 +16,8 @@
+ #(
+   parameter  int NONMIN_CANDIDATES = 4,
+   parameter  int PIPE              = 0,
+-  localparam int SLOTS             = MINIMAL_EXITS + NONMIN_CANDIDATES
++  // A build with no draw keeps one more slot, unscored, for the ordered
++  // port scan.
++  localparam int SCORED            = MINIMAL_EXITS + NONMIN_CANDIDATES,
++  localparam int SLOTS             = (NONMIN_CANDIDATES > 2) ? SCORED : EXITS + 1
+ ) (
+   input  logic                             clk,
+   input  logic                             rst,
+@@ -16,6 +19,8 @@
    input  logic                             select_valid,
    input  logic [1:0]                       select_port,
    input  logic [1:0]                       select_cur_vc,
@@ -479,19 +548,35 @@
    input  logic [7:0]                       select_tag,
    input  logic                             select_source,
    input  logic [SLOTS-1:0]                 select_usable,
-@@ -38,14 +40,19 @@
-   logic [SLOTS-1:0]            slot_global;
-   logic [SLOTS-1:0][SLOTS-1:0] beaten;
-   logic [SLOTS-1:0]            winner;
-+  logic [MINIMAL_EXITS-1:0]    minimal_eligible;
-+  logic [MINIMAL_EXITS-1:0]    from_hash;
-+  logic [MINIMAL_EXITS-1:0]    first_from_hash;
-+  logic [MINIMAL_EXITS-1:0]    hash_winner;
-+  logic [SLOTS-1:MINIMAL_EXITS] detour_winner;
-   logic [PORT_BITS-1:0]        chosen_port;
-   logic [PORT_BITS-1:0]        own_port;
-   logic [PORT_BITS-1:0]        out_port;
-   logic                        response_clock;
+@@ -32,20 +37,25 @@
+   output logic [RSP_BITS-1:0]              response_word
+ );
+ 
+-  logic                        any_minimal;
+-  logic                        nonmin_on;
+-  logic [SLOTS-1:0]            eligible;
+-  logic [SLOTS-1:0]            slot_global;
+-  logic [SLOTS-1:0][SLOTS-1:0] beaten;
+-  logic [SLOTS-1:0]            winner;
+-  logic [PORT_BITS-1:0]        chosen_port;
+-  logic [PORT_BITS-1:0]        own_port;
+-  logic [PORT_BITS-1:0]        out_port;
+-  logic                        response_clock;
++  logic                          any_minimal;
++  logic                          nonmin_on;
++  logic [SLOTS-1:0]              eligible;
++  logic [SLOTS-1:0]              slot_global;
++  logic [SCORED-1:0][SCORED-1:0] beaten;
++  logic [SLOTS-1:0]              winner;
++  logic [MINIMAL_EXITS-1:0]      minimal_eligible;
++  logic [MINIMAL_EXITS-1:0]      from_hash;
++  logic [MINIMAL_EXITS-1:0]      first_from_hash;
++  logic [MINIMAL_EXITS-1:0]      hash_winner;
++  logic [SLOTS-1:MINIMAL_EXITS]  detour_winner;
++  logic [PORT_BITS-1:0]          chosen_port;
++  logic [PORT_BITS-1:0]          own_port;
++  logic [PORT_BITS-1:0]          out_port;
++  logic                          response_clock;
  
 -  // Non-minimal routing
 +  // Non-minimal routing, weighed by load only for unordered requests
@@ -501,7 +586,19 @@
  
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_eligible
      if (slot < MINIMAL_EXITS) begin : g_minimal
-@@ -76,8 +83,45 @@
+@@ -65,9 +75,9 @@
+ 
+   // Pairwise compare, ties to the lower slot
+   // beaten[a][b] is set when eligible slot b takes precedence over slot a.
+-  for (genvar low = 0; low < SLOTS; low++) begin : g_low
++  for (genvar low = 0; low < SCORED; low++) begin : g_low
+     assign beaten[low][low] = 1'b0;
+-    for (genvar high = low + 1; high < SLOTS; high++) begin : g_high
++    for (genvar high = low + 1; high < SCORED; high++) begin : g_high
+       logic high_lower;
+ 
+       assign high_lower        = select_score[high] < select_score[low];
+@@ -76,8 +86,49 @@
      end
    end
  
@@ -521,9 +618,10 @@
 +  end
 +
 +  // Ordered detour
-+  // Table slot 4+h[0] comes first, then 5-h[0], then the port scan that the
-+  // first draw ran from the hash start. Every draw slot is usable exactly
-+  // when the scan slot is, so a found route always has a winner.
++  // Table slot 4+h[0] comes first, then 5-h[0], then the port scan from the
++  // hash start in slot 6. The first draw runs the scan, or with no draw a
++  // finder of its own. Every draw slot is usable exactly when the scan slot
++  // is, so a found route always has a winner.
 +  assign detour_winner[MINIMAL_EXITS]   = eligible[MINIMAL_EXITS] & ~(select_hash[0] & eligible[MINIMAL_EXITS+1]);
 +  assign detour_winner[MINIMAL_EXITS+1] = eligible[MINIMAL_EXITS+1] & ~(~select_hash[0] & eligible[MINIMAL_EXITS]);
 +
@@ -542,15 +640,31 @@
 +    if (slot < MINIMAL_EXITS) begin : g_minimal
 +      assign winner[slot] = (select_ordered & hash_winner[slot]) | (~select_ordered & eligible[slot] & ~|beaten[slot]);
 +    end
-+    else begin : g_nonminimal
++    else if (slot < SCORED) begin : g_nonminimal
 +      assign winner[slot] = (select_ordered & detour_winner[slot]) | (~select_ordered & eligible[slot] & ~|beaten[slot]);
++    end
++    else begin : g_scan
++      assign winner[slot] = select_ordered & detour_winner[slot];
 +    end
    end
  
    // Chosen exit
 --- a/rtl/rce_status_gather.sv
 +++ b/rtl/rce_status_gather.sv
-@@ -24,10 +24,13 @@
+@@ -6,9 +6,10 @@
+ #(
+   parameter  int NONMIN_CANDIDATES = 4,
+   parameter  int PIPE              = 0,
+-  localparam int SLOTS             = MINIMAL_EXITS + NONMIN_CANDIDATES,
+   localparam int DRAWS             = NONMIN_CANDIDATES - 2,
+-  localparam int DRAW_SLOTS        = (DRAWS > 0) ? DRAWS : 1
++  localparam int DRAW_SLOTS        = (DRAWS > 0) ? DRAWS : 1,
++  localparam int SLOTS             = EXITS + DRAW_SLOTS,
++  localparam int SCORED            = MINIMAL_EXITS + NONMIN_CANDIDATES
+ ) (
+   input  logic                                    clk,
+   input  logic                                    rst,
+@@ -24,10 +25,13 @@
    input  logic [1:0]                              intake_port,
    input  logic                                    intake_reroute,
    input  logic [PORT_BITS-1:0]                    intake_dead_port,
@@ -564,7 +678,7 @@
    input  logic                                    lookup_reroute,
    input  logic [PORT_BITS-1:0]                    lookup_dead_port,
    input  logic [7:0]                              lookup_tag,
-@@ -45,6 +48,8 @@
+@@ -45,6 +49,8 @@
    output logic                                    select_valid,
    output logic [1:0]                              select_port,
    output logic [1:0]                              select_cur_vc,
@@ -573,7 +687,7 @@
    output logic [7:0]                              select_tag,
    output logic                                    select_in_group,
    output logic                                    select_source,
-@@ -57,6 +62,8 @@
+@@ -57,6 +63,8 @@
  
    logic [STATUS_BUS_BITS-1:0]              status_copy;
    logic [SWITCH_PORTS-1:0]                 alive;
@@ -582,7 +696,16 @@
    logic [PORT_BITS-1:0]                    intake_own;
    logic [SWITCH_PORTS-1:0]                 intake_own_hit;
    logic [SWITCH_PORTS-1:0]                 intake_dead_hit;
-@@ -111,11 +118,16 @@
+@@ -69,7 +77,7 @@
+   logic                                    local_in;
+   logic                                    source;
+   logic [SLOTS-1:0]                        slot_usable;
+-  logic [SLOTS-1:0][SCORE_BITS-1:0]        slot_score;
++  logic [SCORED-1:0][SCORE_BITS-1:0]       slot_score;
+   logic [SLOTS-1:0][PORT_BITS-1:0]         slot_port;
+   logic [EXITS-1:0]                        slot_global;
+   logic                                    stage_clock;
+@@ -111,11 +119,16 @@
    assign intake_own_hit  = SWITCH_PORTS'(1) << intake_own;
    assign intake_dead_hit = intake_reroute ? SWITCH_PORTS'(1) << intake_dead_port : '0;
  
@@ -600,7 +723,7 @@
    assign own_port = {engine_base, 2'(PIPE), lookup_port};
  
    // Entry checks
-@@ -154,7 +166,7 @@
+@@ -154,7 +167,7 @@
  
      // One-hot gather
      assign onehot      = SWITCH_PORTS'(1) << port;
@@ -609,7 +732,23 @@
      assign port_global = |(onehot & global_mask);
      for (genvar position = 0; position < COST_BITS; position++) begin : g_cost
        assign cost[position] = |(onehot & cost_plane[position]);
-@@ -219,6 +231,8 @@
+@@ -197,6 +210,15 @@
+     assign slot_port[EXITS+draw]   = draw_port[draw];
+   end
+ 
++  // Ordered scan slot of a build with no draw
++  // The slot follows the table slots, is usable only for an ordered lookup
++  // and carries no score, since the select stage never weighs it.
++  if (DRAWS == 0) begin : g_scan
++    assign slot_usable[EXITS]  = route_on & draw_found & (random_hops != 2'd0) & lookup_ordered;
++    assign slot_port[EXITS]    = draw_port[0];
++    assign select_score[EXITS] = '0;
++  end
++
+   // Gather register
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -219,6 +241,8 @@
    always_ff @(posedge stage_clock) begin
      select_port      <= lookup_port;
      select_cur_vc    <= lookup_cur_vc;
@@ -618,6 +757,15 @@
      select_tag       <= lookup_tag;
      select_in_group  <= lookup_in_group;
      select_source    <= source;
+@@ -228,7 +252,7 @@
+   end
+ 
+   // Score registers, a minimal score taking one bit less
+-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_score
++  for (genvar slot = 0; slot < SCORED; slot++) begin : g_score
+     localparam int WIDTH = (slot < MINIMAL_EXITS) ? SCORE_BITS - 1 : SCORE_BITS;
+ 
+     logic [WIDTH-1:0] stored;
 --- a/rtl/rce_vc_assign.sv
 +++ b/rtl/rce_vc_assign.sv
 @@ -6,6 +6,7 @@
