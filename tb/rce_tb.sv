@@ -106,6 +106,22 @@ module rce_tb;
   bit          manager_reset_with_engine;
   int          answer_ready_percent;
 
+  // Background traffic steps
+  typedef struct {
+    int port;
+    bit alive;
+    int load;
+    int credits;
+  } status_change_t;
+
+  typedef struct {
+    bit [ENGINE_PORTS-1:0] offer;
+    bit [39:0]             request [ENGINE_PORTS];
+    status_change_t        change [4];
+  } traffic_step_t;
+
+  traffic_step_t background [$];
+
   bit [511:0]  status_pins;
   bit          rst_n_next;
   bit          test_mode_next;
@@ -126,6 +142,8 @@ module rce_tb;
   event tick;
 
   function automatic void drive_inputs();
+    bit [31:0] junk_high;
+    bit [31:0] junk_low;
     rst_n       = rst_n_next;
     test_mode   = test_mode_next;
     scan_en     = scan_en_next;
@@ -138,8 +156,11 @@ module rce_tb;
       req_valid[i] = offering[i];
       if (offering[i])
         req_data[40*i +: 40] = tile_queue[i][0];
-      else if (junk_when_idle)
-        req_data[40*i +: 40] = {drive_rng.next(), 8'(drive_rng.next())};
+      else if (junk_when_idle) begin
+        junk_high            = drive_rng.next();
+        junk_low             = drive_rng.next();
+        req_data[40*i +: 40] = {junk_high, 8'(junk_low)};
+      end
     end
 
     if (!manager_offering && manager_queue.size() > 0) begin
@@ -192,7 +213,9 @@ module rce_tb;
     if (record.cfg_in_valid && record.cfg_in_ready) begin
       void'(manager_queue.pop_front());
       manager_offering = 1'b0;
-      manager_wait     = drive_rng.percent(manager_gap_percent) ? 1 + drive_rng.below(3) : 0;
+      manager_wait     = 0;
+      if (drive_rng.percent(manager_gap_percent))
+        manager_wait = 1 + drive_rng.below(3);
     end
   endfunction
 
@@ -217,6 +240,8 @@ module rce_tb;
     forever begin
       cycle_t record;
       @(negedge clk);
+      if (background.size() > 0)
+        play_step(background.pop_front());
       cycle++;
       sync_second = sync_first;
       sync_first  = rst_n;
@@ -347,7 +372,11 @@ module rce_tb;
   endfunction
 
   function automatic void local_write(int router, bit [6:0] value, int hand = -1);
-    send_packet('{header(OP_LOCAL_WRITE, router), {25'(rng.next()), value}}, hand);
+    bit [31:0] head;
+    bit [24:0] spare;
+    head  = header(OP_LOCAL_WRITE, router);
+    spare = 25'(rng.next());
+    send_packet('{head, {spare, value}}, hand);
   endfunction
 
   function automatic void local_read(int router, int pipe, int hand = -1);
@@ -422,6 +451,17 @@ module rce_tb;
     if (candidates.size() == 0)
       return rng.below(64);
     return candidates[rng.below(candidates.size())];
+  endfunction
+
+  // Two random masks, ANDed for about a quarter of the ports or ORed for
+  // about three quarters
+  function automatic bit [63:0] random_ports(bit dense);
+    bit [31:0] words [4];
+    foreach (words[n])
+      words[n] = rng.next();
+    if (dense)
+      return {words[0], words[1]} | {words[2], words[3]};
+    return {words[0], words[1]} & {words[2], words[3]};
   endfunction
 
   function automatic bit [63:0] random_entry(int alive_percent = 90);
@@ -537,12 +577,18 @@ module rce_tb;
     return word;
   endfunction
 
+  // Each field is drawn in a statement of its own. The order in which an
+  // argument list or a concatenation is evaluated is left to the simulator,
+  // and Verilator and the four-state simulator differ in it.
   function automatic bit [39:0] random_request();
     int group;
     int router;
+    int endpoint;
     int cur_vc;
     int kind;
     int dead;
+    bit reroute;
+    bit ordered;
     kind   = rng.below(100);
     router = rng.below(32);
     if (kind < 60 && configured.size() > 0)
@@ -559,8 +605,25 @@ module rce_tb;
     end
     kind   = rng.below(100);
     cur_vc = (kind < 55) ? 0 : (kind < 80) ? 1 : (kind < 92) ? 2 : 3;
-    dead   = rng.percent(60) ? random_global() : rng.below(64);
-    return request_word(group, router, rng.below(16), cur_vc, rng.percent(10), dead, rng.percent(20));
+    if (rng.percent(60))
+      dead = random_global();
+    else
+      dead = rng.below(64);
+    endpoint = rng.below(16);
+    reroute  = rng.percent(10);
+    ordered  = rng.percent(20);
+    return request_word(group, router, endpoint, cur_vc, reroute, dead, ordered);
+  endfunction
+
+  // Request to one group from a random router and endpoint, at cur_vc 0 or 1
+  function automatic bit [39:0] group_request(int group);
+    int router;
+    int endpoint;
+    int cur_vc;
+    router   = rng.below(32);
+    endpoint = rng.below(16);
+    cur_vc   = rng.below(2);
+    return request_word(group, router, endpoint, cur_vc);
   endfunction
 
   function automatic void set_status(int port, bit alive, int load, int credits);
@@ -572,9 +635,30 @@ module rce_tb;
       set_status(j, alive, load, credits);
   endfunction
 
+  function automatic void random_load(int port, bit alive);
+    int load;
+    int credits;
+    load    = rng.below(16);
+    credits = rng.below(8);
+    set_status(port, alive, load, credits);
+  endfunction
+
+  function automatic status_change_t random_change(int dead_percent);
+    status_change_t change;
+    change.port    = rng.below(SWITCH_PORTS);
+    change.alive   = !rng.percent(dead_percent);
+    change.load    = rng.below(16);
+    change.credits = rng.below(8);
+    return change;
+  endfunction
+
+  function automatic void apply_change(status_change_t change);
+    set_status(change.port, change.alive, change.load, change.credits);
+  endfunction
+
   function automatic void churn_status(int count, int dead_percent);
     repeat (count)
-      set_status(rng.below(64), !rng.percent(dead_percent), rng.below(16), rng.below(8));
+      apply_change(random_change(dead_percent));
   endfunction
 
   // Sends one request and compares the response with the case. A field of -1
@@ -616,15 +700,47 @@ module rce_tb;
     end
   endtask
 
+  // Line rate beside the run, as across a reset. The steps are drawn here
+  // and played by the cycle loop. A forked process would wake on the same
+  // tick as the run and take turns with it at rng and at the tile queues in
+  // an order that each simulator picks for itself.
+  function automatic void background_line_rate(int count);
+    int first;
+    first = cycle + background.size();
+    for (int n = 0; n < count; n++) begin
+      traffic_step_t step;
+      for (int i = 0; i < ENGINE_PORTS; i++) begin
+        step.offer[i] = (first + n + i) % 4 == 0;
+        if (step.offer[i])
+          step.request[i] = random_request();
+      end
+      foreach (step.change[k])
+        step.change[k] = random_change(8);
+      background.push_back(step);
+    end
+  endfunction
+
+  function automatic void play_step(traffic_step_t step);
+    for (int i = 0; i < ENGINE_PORTS; i++)
+      if (step.offer[i])
+        tile_queue[i].push_back(step.request[i]);
+    foreach (step.change[k])
+      apply_change(step.change[k]);
+  endfunction
+
   // ===========================================================================
   // Run: workload
   // ===========================================================================
 
   task automatic run_workload();
-    int start_cycle;
-    int start_count;
-    int window;
-    int measured;
+    int        start_cycle;
+    int        start_count;
+    int        window;
+    int        measured;
+    int        group;
+    int        router;
+    int        exit_port;
+    bit [63:0] entry;
     junk_when_idle = 1'b0;
     default_assignment();
     standard_setup();
@@ -637,9 +753,17 @@ module rce_tb;
           tile_queue[i].push_back(random_request());
       churn_status(6, 6);
       case (n)
-        500, 2100: route_write(configured[rng.below(configured.size())], random_entry());
+        500, 2100: begin
+          group = configured[rng.below(configured.size())];
+          entry = random_entry();
+          route_write(group, entry);
+        end
         900:       reg_write(REG_ROUTING, {22'd0, 2'(random_hops), 2'd0, 6'(nonmin_bias + 1)});
-        1300:      local_write(rng.below(home_router), {1'b1, 6'(32 + rng.below(8))});
+        1300: begin
+          router    = rng.below(home_router);
+          exit_port = 32 + rng.below(8);
+          local_write(router, {1'b1, 6'(exit_port)});
+        end
         1700:      route_read(configured[0], 2);
         2500:      reg_write(REG_GLOBAL_LO, 32'h0000_0F00);
         default: ;
@@ -704,8 +828,11 @@ module rce_tb;
       for (int i = 0; i < ENGINE_PORTS; i++)
         if ((cycle + i) % 4 == 0)
           tile_queue[i].push_back(random_request());
-      for (int j = 0; j < SWITCH_PORTS; j++)
-        set_status(j, status_pins[8*j] ^ rng.percent(3), rng.below(16), rng.below(8));
+      for (int j = 0; j < SWITCH_PORTS; j++) begin
+        bit flip;
+        flip = rng.percent(3);
+        random_load(j, status_pins[8*j] ^ flip);
+      end
       @(tick);
     end
     wait_quiet();
@@ -719,15 +846,15 @@ module rce_tb;
       int seen_after;
       revive = revived[n];
       for (int j = 44; j < 48; j++)
-        set_status(j, 1'b0, rng.below(16), rng.below(8));
+        random_load(j, 1'b0);
       before_log  = sb.log_count;
       first_grant = -1;
       for (int step = 0; step < 80; step++) begin
         for (int i = 0; i < ENGINE_PORTS; i++)
           if (tile_queue[i].size() < 2)
-            tile_queue[i].push_back(request_word(r7_group, rng.below(32), rng.below(16), rng.below(2)));
+            tile_queue[i].push_back(group_request(r7_group));
         if (step == 40) begin
-          set_status(revive, 1'b1, rng.below(16), rng.below(8));
+          random_load(revive, 1'b1);
           first_grant = cycle + 1;
         end
         @(tick);
@@ -993,9 +1120,7 @@ module rce_tb;
                      exit_field(44, 1, 3), exit_field(45, 1, 3));
     entry[31:28] = 4'h0;
     send_words('{header(OP_ROUTE_WRITE, configured[0])}, '{0});
-    fork
-      line_rate(40);
-    join_none
+    background_line_rate(40);
     while (manager_queue.size() > 0 || manager_offering)
       @(tick);
     wait_cycles(3);
@@ -1028,9 +1153,7 @@ module rce_tb;
     answer_ready_percent = 0;
     route_read(configured[1], 2);
     wait_cycles(20);
-    fork
-      line_rate(30);
-    join_none
+    background_line_rate(30);
     apply_reset(3);
     answer_ready_percent = 100;
     offer_through_sweep("reset with an answer pending");
@@ -1040,9 +1163,7 @@ module rce_tb;
     standard_setup();
     line_rate(100);
     send_words('{header(OP_ROUTE_WRITE, configured[2]), 32'h1}, '{0, 0});
-    fork
-      line_rate(20);
-    join_none
+    background_line_rate(20);
     wait_cycles(4);
     apply_reset(1);
     offer_through_sweep("short reset");
@@ -1353,16 +1474,29 @@ module rce_tb;
       for (int step = 0; step < 40; step++) begin
         for (int i = 0; i < ENGINE_PORTS; i++)
           if (tile_queue[i].size() < 2) begin
-            if (rng.percent(70))
-              tile_queue[i].push_back(request_word(groups[rng.below(3)], 0, 0, rng.below(2)));
-            else
-              tile_queue[i].push_back(request_word(home_group, 5 + rng.below(2), 0, rng.below(4)));
+            int group;
+            int router;
+            int cur_vc;
+            if (rng.percent(70)) begin
+              group  = groups[rng.below(3)];
+              cur_vc = rng.below(2);
+              tile_queue[i].push_back(request_word(group, 0, 0, cur_vc));
+            end else begin
+              router = 5 + rng.below(2);
+              cur_vc = rng.below(4);
+              tile_queue[i].push_back(request_word(home_group, router, 0, cur_vc));
+            end
           end
         churn_status(2, 5);
         if (step == 10) begin
           route_write(groups[round % 3], random_entry(95));
-          if (round % 2 == 1)
-            local_write(5 + round % 2, {rng.percent(80), 6'(32 + rng.below(8))});
+          if (round % 2 == 1) begin
+            bit valid;
+            int exit_port;
+            valid     = rng.percent(80);
+            exit_port = 32 + rng.below(8);
+            local_write(5 + round % 2, {valid, 6'(exit_port)});
+          end
         end
         if (step == 25)
           route_read(groups[(round + 1) % 3], round % 4);
@@ -1509,9 +1643,9 @@ module rce_tb;
     repeat (500) begin
       for (int i = 0; i < ENGINE_PORTS; i++)
         if (tile_queue[i].size() < 2)
-          tile_queue[i].push_back(request_word(group, rng.below(32), rng.below(16), rng.below(2)));
+          tile_queue[i].push_back(group_request(group));
       for (int j = 0; j < SWITCH_PORTS; j++)
-        set_status(j, 1'b1, rng.below(16), rng.below(8));
+        random_load(j, 1'b1);
       @(tick);
     end
     wait_quiet();
@@ -1524,7 +1658,7 @@ module rce_tb;
       end
 
     // Mixed traffic over random global and terminal ports
-    global_ports  = {rng.next(), rng.next()} & {rng.next(), rng.next()};
+    global_ports  = random_ports(1'b0);
     terminal_base = rng.below(64);
     nonmin_bias   = rng.below(8);
     random_hops   = 1 + rng.below(3);
@@ -1539,13 +1673,97 @@ module rce_tb;
   // Run: long random mix
   // ===========================================================================
 
+  // One packet of the mix, good or malformed
+  function automatic void random_packet();
+    int        choice;
+    int        group;
+    int        address;
+    int        pipe;
+    bit [3:0]  opcode;
+    bit        valid;
+    bit [31:0] value;
+    bit [31:0] words [3];
+    bit [63:0] entry;
+
+    choice = rng.below(12);
+    case (choice)
+      0, 1: begin
+        group = configured[rng.below(configured.size())];
+        entry = random_entry(80);
+        route_write(group, entry);
+      end
+      2: begin
+        group = rng.below(512);
+        if (rng.percent(20))
+          entry = spoil_parity(random_entry());
+        else
+          entry = random_entry();
+        route_write(group, entry);
+      end
+      3: begin
+        address = rng.below(32);
+        valid   = rng.percent(80);
+        value   = rng.next();
+        local_write(address, {valid, value[5:0]});
+      end
+      4: begin
+        group = configured[rng.below(configured.size())];
+        pipe  = rng.below(4);
+        route_read(group, pipe);
+      end
+      5: begin
+        address = rng.below(32);
+        pipe    = rng.below(4);
+        local_read(address, pipe);
+      end
+      6: begin
+        address = rng.below(16);
+        reg_read(address);
+      end
+      7:  reg_write(REG_STATUS, 32'h2);
+      8: begin
+        value = rng.next();
+        reg_write(REG_ROUTING, value);
+      end
+      9: begin
+        address = REG_GLOBAL_LO + rng.below(2);
+        value   = rng.next();
+        reg_write(address, value);
+      end
+      10: begin
+        if (rng.percent(50)) begin
+          if (rng.percent(20))
+            opcode = 4'h0;
+          else
+            opcode = 4'(7 + rng.below(9));
+          address  = rng.below(40);
+          words[0] = header(opcode, address);
+          words[1] = rng.next();
+          words[2] = rng.next();
+          send_words('{words[0], words[1], words[2]}, '{0, 0, 1});
+        end else begin
+          opcode   = rng.percent(50) ? OP_ROUTE_WRITE : OP_REG_WRITE;
+          address  = rng.below(40);
+          words[0] = header(opcode, address);
+          send_words('{words[0]}, '{1});
+        end
+      end
+      11: begin
+        address = rng.percent(50) ? REG_TERMINAL : REG_ENGINE;
+        value   = rng.next();
+        reg_write(address, value);
+      end
+      default: ;
+    endcase
+  endfunction
+
   task automatic run_mix();
     default_assignment();
     engine_base   = rng.below(4);
     home_group    = rng.below(512);
     home_router   = rng.below(32);
     terminal_base = rng.below(64);
-    global_ports  = {rng.next(), rng.next()} | {rng.next(), rng.next()};
+    global_ports  = random_ports(1'b1);
     nonmin_bias   = rng.below(64);
     random_hops   = rng.below(4);
     answer_ready_percent = 70;
@@ -1559,27 +1777,8 @@ module rce_tb;
           tile_queue[i].push_back(random_request());
       churn_status(5, 15);
 
-      if (manager_queue.size() == 0 && rng.percent(4)) begin
-        case (rng.below(12))
-          0, 1:    route_write(configured[rng.below(configured.size())], random_entry(80));
-          2:       route_write(rng.below(512), rng.percent(20) ? spoil_parity(random_entry()) : random_entry());
-          3:       local_write(rng.below(32), {rng.percent(80), 6'(rng.next())});
-          4:       route_read(configured[rng.below(configured.size())], rng.below(4));
-          5:       local_read(rng.below(32), rng.below(4));
-          6:       reg_read(rng.below(16));
-          7:       reg_write(REG_STATUS, 32'h2);
-          8:       reg_write(REG_ROUTING, rng.next());
-          9:       reg_write(REG_GLOBAL_LO + rng.below(2), rng.next());
-          10: begin
-            if (rng.percent(50))
-              send_words('{header(rng.percent(20) ? 4'h0 : 4'(7 + rng.below(9)), rng.below(40)), rng.next(), rng.next()},
-                         '{0, 0, 1});
-            else
-              send_words('{header(rng.percent(50) ? OP_ROUTE_WRITE : OP_REG_WRITE, rng.below(40))}, '{1});
-          end
-          11:      reg_write(rng.percent(50) ? REG_TERMINAL : REG_ENGINE, rng.next());
-        endcase
-      end
+      if (manager_queue.size() == 0 && rng.percent(4))
+        random_packet();
       if (rng.percent(1) && manager_queue.size() == 0)
         reg_write(REG_CTRL, rng.percent(70));
       if (n == 2500) begin
