@@ -218,6 +218,62 @@ ir-drop-fails:
 	grep -m1 '^FAIL: VSS: .* is missing' $(BUILD)/ir_cases.log
 
 # =============================================================================
+# Bench agreement between simulators
+# =============================================================================
+
+AGREE         := build/agree
+AGREE_RUNS    := workload.1 mix.11
+AGREE_FILES    = tb/fakeram_256x64_model.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 $(RTL_FILES) $(BENCH_FILES)
+AGREE_LOGS     = $(foreach run,$(AGREE_RUNS),$(AGREE)/verilator/$(run).log $(AGREE)/four_state/$(run).log)
+
+# The C++ is compiled without optimization, which cuts the build from about
+# nine minutes to one and a half and still runs each short run in seconds.
+AGREE_OPTIMIZE := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: bench-agree bench-agree-fails
+
+$(AGREE)/inputs.sha: FORCE
+	$(call content_stamp,$(AGREE_FILES),$(BENCH_OPTIONS) $(AGREE_OPTIMIZE))
+
+$(AGREE)/obj/rce_tb: $(AGREE)/inputs.sha
+	rm -rf $(AGREE)/obj
+	$(VERILATOR) $(BENCH_OPTIONS) $(AGREE_OPTIMIZE) -j 2 --Mdir $(AGREE)/obj -o rce_tb $(AGREE_FILES) \
+	  > $(AGREE)/build.log 2>&1 || { tail -20 $(AGREE)/build.log; exit 1; }
+
+# A run name is the test and the seed, as in workload.1
+$(AGREE)/verilator/%.log: $(AGREE)/obj/rce_tb FORCE
+	@mkdir -p $(@D)
+	@timeout 60 $< +test=$(basename $*) +seed=$(patsubst .%,%,$(suffix $*)) > $@ 2>&1; \
+	  status=$$?; test $$status -eq 0 || { tail -5 $@; echo "Verilator run $* exit $$status"; exit 1; }
+
+# Every figure that the bench prints for a run must be the same in both
+# simulators.
+bench-agree: $(AGREE_LOGS)
+	@status=0; for run in $(AGREE_RUNS); do \
+	  python3 scripts/compare_bench_logs.py Verilator $(AGREE)/verilator/$$run.log \
+	    four-state $(AGREE)/four_state/$$run.log || status=1; \
+	done; exit $$status
+
+# The comparison must fail on a copy of the four-state workload log with one
+# figure changed and on one without its run line.
+AGREE_CASES = altered_figure:routes_per_cycle.differs \
+              missing_run_line:0.run.lines
+
+bench-agree-fails: $(AGREE)/verilator/workload.1.log $(AGREE)/four_state/workload.1.log
+	@mkdir -p $(AGREE)/cases
+	@for entry in $(AGREE_CASES); do \
+	  IFS=: read name expected <<< "$$entry"; \
+	  log=$(AGREE)/cases/$$name.log; sed -f tests/cases/bench_agree/$$name.sed $(AGREE)/four_state/workload.1.log > $$log; \
+	  if cmp -s $(AGREE)/four_state/workload.1.log $$log; then echo "$$name.sed changed nothing"; exit 1; fi; \
+	  if python3 scripts/compare_bench_logs.py Verilator $(AGREE)/verilator/workload.1.log four-state $$log \
+	    > $(AGREE)/cases/$$name.out 2>&1; then echo "the comparison passed the case $$name"; exit 1; fi; \
+	  grep -m1 -E "^FAIL: .*$$expected" $(AGREE)/cases/$$name.out || { echo "case $$name failed for another reason"; exit 1; }; \
+	done
+
+include tools/bench_agree.mk
+
+# =============================================================================
 # CI
 # =============================================================================
 

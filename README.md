@@ -80,6 +80,11 @@ checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check.
 `make final` builds the routed layout and GDS, and `make signoff` runs the
 whole sign-off and then the project's own checks of the routed layout.
+`make bench-agree` runs the bench's workload and mix runs for one seed each
+in Verilator and in the four-state simulator and fails unless every figure
+that the bench prints is the same in both. It takes about a minute and a
+half with its build, and `make bench-agree-fails` shows that it fails on a
+log with one figure changed.
 
 The build needs the installed `signoff` command (the project's sign-off:
 only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
