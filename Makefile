@@ -243,7 +243,6 @@ ir-drop-fails:
 
 # =============================================================================
 # Own checks of the final drop
-# ======================================================================
 # =============================================================================
 
 FINAL_LAYOUT      ?= $(FINAL)
@@ -365,7 +364,8 @@ lef-pins-fails: $(BASE_BUILD)/views/rce.lef
 	@if $(LEF_PINS) $< $(BASE_BUILD)/final/rce.def $(LEF_CASES)/missing.lef $(BASE_BUILD)/final/rce.def \
 	  > $(LEF_CASES)/missing.log 2>&1; then echo "the LEF pin check passed a missing abstract"; exit 1; fi
 	grep -m1 -E '^FAIL: \S+/missing.lef is missing' $(LEF_CASES)/missing.log
-=======
+
+# =============================================================================
 # Bench agreement between simulators
 # =============================================================================
 
