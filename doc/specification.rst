@@ -239,10 +239,12 @@ The rows above and below the SRAMs are (58.32 - 42.0) / 2 = 8.2 um high.
 
 The final drop, with the ordered detour and the down latch of review
 findings R10 and R11, adds 6.2% of logic area at synthesis (36,969 cells
-against 34,540, 295.1 um2 more). Added to the base revision's scan-inserted
-area, that puts it near 46% in this outline rather than 47%, an estimate
-until the final drop's own placement measures it. No logic is added to reach
-a size, and the outline stays the base revision's.
+against 34,540, 295.1 um2 more). Its own scan-inserted netlist, measured
+as above by the floorplan check on the final drop's placement, lands at
+46.4% in this outline, against the 47% that the requirements give for it.
+No logic is added to reach a size, and the outline stays the base
+revision's. After placement, the tree and routing the final drop holds
+48,673 cells at 54.6% utilization (layout of commit c3415a4).
 
 4.1.1 RTL freeze
 ----------------

@@ -185,3 +185,15 @@ placer's final figure unless global route is named.
      - 6,023.4
      - 43.6% (50.6% routed)
      - 4.2%
+   * - ``closure``
+     - 933d4e7, fresh clone, ``make signoff``
+     - GDS, whole sign-off: PASS, own checks pass but route-overflow
+     - +18.9 (sign-off, func SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 1 track at global route
+     - 0
+     - 45,084
+     - 6,023.4
+     - 43.6% (50.6% routed)
+     - 4.2%

@@ -1,0 +1,187 @@
+..
+   --------------------------------------------------------------------------
+   closure.rst : closing sign-off run of the base revision
+   --------------------------------------------------------------------------
+
+=====================================
+Run Record: Closure, Base Revision
+=====================================
+
+1. What was run
+===============
+
+The locked limits gained port budgets for every interface in scan shift,
+budgets for the scan chain ends and the outline goal (``die_area_um2`` at
+most 18,289.2). Both modes' constraints already held those figures, so the
+eight pending rows that the missing budgets had caused were removed and
+nothing else changed.
+
+``make signoff`` then ran in a fresh clone of commit 933d4e7 with an empty
+build folder and eight threads: synthesis, the flow to GDS, the whole
+sign-off command and the own checks. The layout was later rebuilt from the
+commits that split global routing into a stage of its own, and the routed
+DEF and netlist came out bit for bit the same, so the figures below stand
+for every later commit that leaves the flow's inputs alone.
+
+2. Results
+==========
+
+The run ended ``SIGNOFF PASS rce: 28 passed``. Lock, frozen, antenna,
+rebuilt, levels and faults had nothing to judge: the fresh clone had no
+locked copy beside it, the base revision freezes nothing, ASAP7 has no
+antenna rules, and no view, hardened block or fault is listed. The record
+check found all 18 figures equal to those of run d (``signoff_first.rst``),
+so the run repeats exactly.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 333 s
+   PASS  clocks       10 of 10 items passed, 1697 s
+   PASS  sdc          20 of 20 items passed, 1699 s
+   PASS  ir           2 of 2 items passed, 1339 s
+   PASS  drc          3 of 3 items passed, 1363 s
+           note: the deck ran on 44 of the die's 217 windows; --seed draws others
+           note: 28067 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The worst slack of each mode and corner is listed below.
+
+=====  ======  ==============  =============
+Mode   Corner  Setup (ps)      Hold (ps)
+=====  ======  ==============  =============
+func   SS      +18.9           +19.8
+func   TT      +167.1          +15.8
+func   FF      +244.1          +8.8
+shift  SS      +807.9          +19.8
+shift  TT      +860.6          +15.8
+shift  FF      +888.5          +8.8
+=====  ======  ==============  =============
+
+The own checks passed on the same layout: scan shift of 512 bits through
+each of the 16 chains, the port registers within 11.5, 9.5 and 9.8 ps of
+the mean clock arrival at SS, TT and FF, SLVT at 4.2% of the cells, the IR
+drop at 2.09% on VDD and 2.49% on VSS, no instance named as a net, and the
+four-state reset run. The route-overflow check, added for this closure,
+fails (section 3).
+
+3. Global route overflow
+========================
+
+The last global route of the layout ends one track over the adjusted
+capacity on one M6 gcell edge, at (208.6, 41.0) um. That is the pin edge of
+pipe 2's east SRAM, where the status bus leaves the SRAM column. The map
+below shows M2, M4, M6 and M7 of that global route. The SRAM outlines are
+white, and full gcells are red. M6 is full over all three double SRAM
+columns and at their exits, and nearly empty over the two single SRAMs at
+the die's ends, which no bus crosses.
+
+.. image:: rce_route_congestion.png
+
+Over an SRAM only M6 runs east and west. The column carries the 320 nets of
+the status bus, about a hundred configuration and table nets and the 16 M6
+straps, and its exit edges are at 650 to 651 of 650 tracks in every run.
+Each change listed below was made to remove the excess at its cause. None
+did, and several moved it to the next column or to the rows outside the
+band, which shows that the demand to cross is elastic and the columns are
+full. Figures are gcell edges over capacity at the end of global routing.
+
+=========================================================  ==========================  ======
+Change                                                     Measured on                 Edges
+=========================================================  ==========================  ======
+None (closing layout)                                      flow, 8 threads             1
+None                                                       one global route, 2 thr.    4
+M6 straps halved over the SRAMs                            one global route            15
+M6 straps halved over the SRAMs and their halos            one global route            4
+M6 straps cut at each SRAM's pin edge                      one global route            3
+SRAMs moved so their pin edge leaves its gcell             one global route            3
+M6 reserve 0.10 over SRAMs and halos, 0.20 elsewhere       one global route            0
+Same reserve, placed and routed again                      flow, 4 threads             4
+M6 reserve 0.10 or 0.25 on the whole layer                 one global route            2, 13
+M2 and M4 reserve 0.15                                     one global route            2
+Configuration nets (422) kept off M6                       one global route            4
+Status copy regions taller (fill 0.45)                     flow, 4 threads             1
+Copy regions split to the band's quarter heights           flow, 4 threads             2
+Split regions and M6 straps halved                         flow, 4 threads             5
+Placement's routability target 0.80 (from 0.90)            flow, 4 threads             35
+=========================================================  ==========================  ======
+
+Detailed routing ends with no violation on the closing layout, and
+sign-off's routing check passes. The excess stays listed in
+``signoff/pending`` under ``route-overflow``, with this cause. Removing it
+would need fewer nets across the SRAM columns, which the four status copies
+of the RTL fix at 320, or more horizontal layers over the SRAMs, which the
+routing limit of M7 and the M8 and M9 supply mesh rule out.
+
+4. Worst paths
+==============
+
+``scripts/worst_paths.tcl`` read the closing layout with the sign-off run's
+parasitics. The five worst setup paths at SS in the functional mode are
+listed below. Every one runs from a crossbar status port into the cost
+reduction of the status capture unit, in the strip of pipe 3. Wire delay
+here is the RC delay of the nets. The wires' load is in the cell delays.
+
+======================  ===================================  =====  ======  ==========  =========
+Start                   End                                  Slack  Stages  Cell (ps)   Wire (ps)
+======================  ===================================  =====  ======  ==========  =========
+``xbar_status[454]``    ``u_status_capture.status_bus[281]``  18.9   10      344.5       0.7
+``xbar_status[401]``    ``u_status_capture.status_bus[250]``  19.7   11      356.4       0.7
+``xbar_status[377]``    ``u_status_capture.status_bus[236]``  20.7   11      357.3       0.8
+``xbar_status[401]``    ``u_status_capture.status_bus[251]``  21.1   11      356.8       0.8
+``xbar_status[409]``    ``u_status_capture.status_bus[256]``  22.4   11      355.7       0.8
+======================  ===================================  =====  ======  ==========  =========
+
+The worst path starts at the mean clock arrival (331.7 ps) plus the 480 ps
+outside the block. Of its 344.5 ps of cells, 157 ps are the cost logic (a
+full adder and five gates), 40.7 ps the port buffer and 146.7 ps three hold
+buffers. The capture register is clocked 282.3 ps after the edge, 49 ps
+before the mean. At FF the same endpoint holds with 38.2 ps to spare, and
+its last two hold buffers give 42 ps of that. The flow's hold repair, which
+loads both corners in one session, over-fixed these inputs, and that sets
+the setup margin. The next trial would take one of the two buffers out by
+an ECO on the routed layout, which gives about 50 ps at SS and leaves about
+17 ps of hold at FF, and repair hold in the flow with the fast corner alone.
+
+The five worst hold paths at FF are listed below. All five are scan
+stitches, a flip-flop's output straight into the next flip-flop's scan
+input with no cell between, timed in the functional mode too.
+
+=======================================================  =========================================================  =====  ======
+Start                                                    End (scan input)                                           Slack  Strip
+=======================================================  =========================================================  =====  ======
+``u_pipe0.u_route_table.entry[37]``                      ``u_pipe0.gather_port[0]``                                  8.8   0
+``u_pipe0.u_status_gather.draw_allowed[16]``             ``u_pipe0.u_local_table.g_entry[28].stored[5]``             10.2  0
+``u_pipe0.u_status_gather.draw_allowed[35]``             ``u_pipe0.u_status_gather.draw_allowed[33]``                10.2  0
+``u_pipe2.u_status_gather.select_tag[6]``                ``u_pipe2.u_select.response_word[14]``                      10.4  2, 3
+``u_pipe2.u_status_gather.status_copy[190]``             ``u_pipe2.u_status_gather.status_copy[167]``                10.4  2
+=======================================================  =========================================================  =====  ======
+
+Each has one stage, the launching flip-flop's clock to output (29 to 44 ps),
+and 0.1 ps of wire. The margin is set by the flow's hold margin of 10 ps,
+which these paths reach and sign-off reads 1 to 2 ps lower. The next trial
+would stitch each chain in the order of the clock tree's leaves, so that
+neighbours share a leaf buffer and their skew falls.
+
+5. Strap pitch against setup and IR drop
+========================================
+
+From run c to run d setup at SS fell from +31.2 to +18.9 ps while the M7
+straps went to one of each rail every 20 um and took about 6% of M7's
+tracks. The worst paths above carry under 1 ps of wire delay, and M7 is
+21.8% used at global routing, so the straps take no track that a critical
+path needs. The fall came with the new placement and hold repair of that
+build, and it shows on a port path whose margin hold buffers set. A wider
+M7 pitch would give back no setup. It would lengthen the M6 runs to the M8
+mesh from 10 to 20 um, and VSS already stands at 2.49% of the 3% limit.
+The straps stay at a 20 um pitch.
+
+6. What sign-off does not judge
+===============================
+
+The rule deck checks a sample of the die's 10 um windows, 44 of 217 in
+this run, and leaves out 28,067 markers in 13 rules that stock ASAP7 blocks
+break too. ASAP7 has no antenna rules. The SRAM has a typical view only, so
+the figures that rest on it are estimates: the SRAM paths (timed with a 10%
+derate each way), the power (47.6 of the 60.7 mW are the SRAMs', with the
+specification's 3 mW each added to the view's own) and the IR drop.
