@@ -78,16 +78,103 @@ exits as minimal exits without forming a loop.
 ``test_mode`` is 1 in every test mode and holds the SRAM enables off, so
 scan shift cannot write the tables. ``scan_en`` selects the shift path of
 every flip-flop and enables every clock gate. The 16 chains hold about 390
-flip-flops each. ASAP7's scan flip-flop has only an inverted output, so the
-data inverts at every stage, and the pattern seen at ``scan_out`` follows
-from the chain's order and length, which the flow records for each build.
-A reset must follow scan before functional operation, because the SRAM contents and every
-register are then unknown.
+flip-flops each in the base revision and 412 in the final drop. ASAP7's
+scan flip-flop has only an inverted output, so the data inverts at every
+stage, and the pattern seen at ``scan_out`` follows from the chain's order
+and length, which the flow records for each build. A reset must follow scan
+before functional operation, because the SRAM contents and every register
+are then unknown.
 
 5. Views
 ========
 
-Each revision is handed over with its GDS, LEF abstract, Liberty timing
-model for the slow and fast corners, netlist, SPEF and constraints by mode.
-These views are not yet built. The base revision and the final drop have
-the same outline, pins and pin order.
+Each revision is handed over as the set of views below. ``make views``
+builds them under ``build/rce/views`` for the base revision and
+``build/final/views`` for the final drop, from the routed layouts, and
+nothing built is kept in the repository.
+
+==============================  ==============================================================
+View                            Use
+==============================  ==============================================================
+``rce.gds``                     Merged and filled layout, for the chip's GDS merge and its decks
+``rce.lef``                     Abstract with pins and blockages, for the chip's floorplan
+``rce_SS.lib``, ``_TT``,        Timing model at each corner, each written in a session of its
+``_FF``                         own from the routed layout and that corner's SPEF
+``rce.v``                       Routed netlist, for flat timing and gate-level simulation
+``rce_SS.spef``, ``_TT``,       Parasitics of the routed layout at each corner
+``_FF``
+``rce_func.sdc``,               The block's constraints in each mode, as signed off
+``rce_shift.sdc``
+``rce_model.sdc``               The functional constraints without the driving cell, from
+                                which the timing models are written
+``rce_pins.txt``,               Pin table (port, edge, order, layer, position) made from the
+``rce_pin_order.tcl``           routed layout, beside the flow's pin order script
+==============================  ==============================================================
+
+The two revisions' abstracts have the same 1,564 pins in name, direction,
+layer and shape, and each abstract's pins equal its layout's
+(``make lef-pins``). Their outline, SRAMs, rows and power grid are the same
+(``make floorplan-frozen``).
+
+5.1 Timing model
+----------------
+
+The clock-to-output and the setup and hold arcs of the timing models count
+from the ``clk`` pin, so they hold the block's clock tree (about 300 ps of
+insertion at SS). The chip's tree must not balance the block's registers a
+second time. The models were written without a driving cell on the ports.
+They carry the block's 5% derates in the setup and hold arcs but not in the
+clock-to-output arcs, to which the chip applies its own derate as to any
+cell. At SS, with a sharp clock edge and 5 fF, the model gives 462.1 ps
+from ``clk`` to ``rsp_data[0]``, and a flat timing of the routed netlist
+gives 462.7 ps without derates. The arcs of one port are listed below for 20 ps slews and 5 fF.
+
+======  =================================  =============================
+Corner  ``rsp_data[0]`` clock to output    ``req_data[0]`` setup / hold
+        (late rise / fall, ps)             (rise, ps)
+======  =================================  =============================
+SS      469.5 / 465.0                      -88.5 / 178.0
+TT      327.0 / 325.1                      -73.4 / 133.5
+FF      246.1 / 245.5                      -63.2 / 105.7
+======  =================================  =============================
+
+The figures are those of the base revision's models. The block's own
+sign-off timed it at SS and FF with maximum and minimum RC and 30 ps of
+setup and 8 ps of hold uncertainty. The SPEF of the views is the layout
+tool's own extraction, which gives about 8% more total capacitance than the
+sign-off run's.
+
+5.2 Port budgets by mode
+------------------------
+
+The budgets below are the outside delays that the block was signed off
+with, counted from the mean clock arrival at its registers. They hold in
+both modes, since the neighbouring tiles launch and capture on either
+clock.
+
+=====================================  ==========  ==========  ==========
+Interface                              func (ps)   shift (ps)  Minimum
+=====================================  ==========  ==========  ==========
+Requests and responses                 385         385         0
+Crossbar status (inputs)               480         480         0
+Configuration streams                  430         430         0
+Scan chain ends                        430         4,000       0
+=====================================  ==========  ==========  ==========
+
+5.3 Supplies
+------------
+
+The block's supply pins are its M9 straps, in bundles of three under each
+16 um bump, with a rail's bumps 50 um apart in one row at mid-height. Sign-off
+modelled each bump as three feed points on each of its three straps. The
+static drop at the typical corner was 2.1% on VDD and 2.5% on VSS for the
+base revision, against a limit of 3% for the block alone.
+
+5.4 Typical-only SRAM view
+--------------------------
+
+The SRAM has a typical timing and power view only. Its paths were timed at
+every corner from that view with a 10% derate each way, and its power was
+taken as the view's own plus the specification's 3 mW at one access per
+cycle. The SRAM paths, the power and the IR drop are therefore estimates
+until the SRAM has views at the slow and fast corners.
