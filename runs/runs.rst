@@ -197,3 +197,15 @@ placer's final figure unless global route is named.
      - 6,023.4
      - 43.6% (50.6% routed)
      - 4.2%
+   * - ``final_drop``
+     - c3415a4, ``make final-layout``
+     - GDS, whole sign-off: all pass but record (no row yet), own checks pass but route-overflow
+     - +27.3 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 763 gcells at global route
+     - 0
+     - 48,673
+     - 6,493.5
+     - 46.4% (54.6% routed)
+     - 4.4%

@@ -16,57 +16,61 @@ revision ignores the `ordered` request bit; the final drop, a patch of the
 select stage in `eco/final_drop/`, adds the ordered-delivery class in the
 same outline and pins.
 
-![Routed layout](runs/rce_route.png)
+![Routed layout of the base revision](runs/rce_route.png)
 
 ## Targets
 
-The table gives each requirement beside its measured figure and the run
-that produced it. Layout and sign-off figures come from the whole sign-off
-run d of `runs/signoff_first.rst`, made on the tree of commit 1630ba0.
+The table gives each requirement beside the measured figure of each
+revision and the run that produced it. The base revision's layout and
+sign-off figures come from the closing run (`runs/closure.rst`), a fresh
+clone's `make signoff` on commit 933d4e7, whose layout later commits
+rebuild bit for bit. The final drop's come from its first whole sign-off
+run (`runs/final_drop.rst`) on the layout of commit c3415a4.
 
-| Requirement | Target | Measured | Run |
-|---|---|---|---|
-| Routes per cycle at line rate | at least 3.98 | 3.9946 | bench `test=workload` (sign-off bench check) |
-| Request to response, no contention | at most 8 cycles | 6 | bench `test=latency` |
-| Status age at the select | at most 3 cycles | 3 | bench `test=status_age` |
-| Bench coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Cells at synthesis | planned about 48,000 | 34,532 (45,084 placed) | sign-off `size`, `runs/synth_candidates.rst` |
-| Utilization, base scan-inserted netlist | near 43.5% | 43.6% (50.6% routed) | `runs/place_outline.rst`, CI `check-floorplan` |
-| SLVT share of cells | at most 35% | 4.2% | `make vt-share` on run d's layout |
-| Setup, both modes, SS/TT/FF | no violation | +18.9 / +167.1 / +244.1 ps | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | sign-off `slack` |
-| Port registers from the mean clock arrival | within 5% of the period (48 ps) | 11.3 ps at SS | sign-off `clocks`, `make port-clocks` |
-| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | sign-off `ir`, `make ir-drop` |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | sign-off `drc`, `lvs`, `routing` |
-| Scan shift through all 16 chains | every bit | 512 bits per chain | `make scan-shift` |
-| Final drop, same outline and pins | sign-off | bench and sizing only | `eco/final_drop/README.rst` |
+| Requirement | Target | Base revision | Final drop | Run |
+|---|---|---|---|---|
+| Routes per cycle at line rate | at least 3.98 | 3.9946 | 3.9946 | bench `test=workload` |
+| Request to response, no contention | at most 8 cycles | 6 | 6 | bench `test=latency` |
+| Status age at the select | at most 3 cycles | 3 | 3 | bench `test=status_age` |
+| Outline (die area) | at most 18,289.2 um2 | 302.40 x 60.48 um | same | sign-off `goals`, `frozen` |
+| Cells, synthesis and routed | planned 34,532 and 45,084 | 34,532 and 45,084 | 36,961 and 48,673 | sign-off `size`, flow reports |
+| Utilization of the scan-inserted netlist | near 43.5%; final drop 47% | 43.6% (50.6% routed) | 46.4% (54.6% routed) | `check-floorplan` |
+| SLVT share of cells | at most 35% | 4.2% | 4.4% | `make vt-share` |
+| Setup, both modes, SS/TT/FF | no violation | +18.9 / +167.1 / +244.1 ps | +27.3 / +170.3 / +246.1 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +21.2 / +15.2 / +8.3 ps | sign-off `slack` |
+| Port registers from the mean clock arrival | within 48 ps | 11.3 ps at SS | 41.9 ps at SS | sign-off `clocks`, `make port-clocks` |
+| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | VDD 2.12%, VSS 2.56% | sign-off `ir`, `make ir-drop` |
+| Power at TT on the workload | reported | 60.7 mW | 63.2 mW | sign-off `power` |
+| DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| Pins, pin order and floorplan of the final drop | as the base | | unchanged | sign-off `frozen`, `make floorplan-frozen`, `make lef-pins` |
+| Scan shift through all 16 chains | every bit | 512 bits a chain | 512 bits a chain | `make scan-shift` |
+| Global route within capacity | no gcell over | 1 edge, 1 track over | 763 edges over | `make route-overflow` |
+
+The rule deck checks a sample of the die's 10 um windows (44 of 217 in
+each run) and leaves out the markers of rules that stock ASAP7 blocks break
+too. The SRAM has a typical view only, so the SRAM paths, the power and the
+IR drop are estimates.
 
 ## Status
 
-The base revision is **not signed off**: its whole sign-off run ends
-SIGNOFF OPEN. Every check passes except the `sdc` group, which stays open
-because the locked limits give no port budget for scan ports or for the
-shift mode. Those items stand in `signoff/pending` with their reason. The
-project's own checks (`make own-checks`) pass on the same layout: the scan
-shift through every chain, clock arrival at the port registers at each
-corner, the Vt share, the IR drop of each rail read from the sign-off run's
-voltages, the netlist names and the four-state reset run.
+Both revisions pass the whole sign-off in both modes at SS, TT and FF,
+with the same outline and pins. The base revision ended SIGNOFF PASS in
+its closing run. The final drop passed every check but the record in its
+first run, because it had no recorded figures yet. The project's own checks
+pass on both layouts, except the global-route overflow check, which stays
+open in `signoff/pending`. The global route of the base layout ends one
+track over capacity on one M6 edge where the status bus leaves an SRAM
+column, and that of the final drop 763 edges over, while detailed routing
+of both is clean. Fourteen trials of grid, regions, reserves, net layers
+and placement moved the excess without removing it (`runs/closure.rst`).
 
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
-full size, the reference model and self-checking bench, the constraints of
-both modes, and the flow from synthesis to GDS on the frozen outline with
-its power grid, clock tree, scan chains and routing. The RTL is frozen
-(specification, section 4.1.1), and it changed once after the freeze, for
-review finding R9 (one local hop per group).
-
-CI (`make ci`) passed from a clean clone with an empty home folder in
-15 minutes on commit 1630ba0.
-
-Open: the final drop is written and verified as patches with its own bench
-runs and sized by synthesis (`eco/final_drop/`), with the ordered detour and
-down latch of review findings R10 and R11, but it is not yet implemented in
-the outline or signed off. Hand-off views are not yet written.
+full size, the reference model and self-checking bench, whose stimulus
+draws each random value in its own statement so that Verilator and the
+four-state simulator see the same figures for a seed, the constraints of
+both modes, the flow from synthesis to GDS on the frozen outline, the
+final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
+2 to 6, and the hand-off views of both revisions (`doc/integration.rst`).
 
 ## Use
 
@@ -75,11 +79,24 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (bench, coverage, mutants),
-the four-state reset run, synthesis, the flow through global placement, the
+the four-state reset run, the final drop's `ordered` and `ordered_detour`
+runs at `NONMIN_CANDIDATES` of 2 and 6 and the base bench runs that its
+sign-off leaves out, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
-equivalence proof of the placed netlist and the early sign-off check.
-`make final` builds the routed layout and GDS, and `make signoff` runs the
-whole sign-off and then the project's own checks of the routed layout.
+equivalence proof of the placed netlist and the early sign-off check. From
+a clean clone with an empty home folder it passed in 21.6 minutes on
+commit f77f061, while a sign-off run shared the machine.
+
+`make final` builds the base revision's routed layout and GDS, and
+`make final-layout` the final drop's, from the patched copy in the same
+outline and pins. `make signoff` rebuilds both from a clean checkout, runs
+the whole sign-off of each (`signoff/rce.toml`, `signoff/rce_final.toml`)
+and the project's own checks of each layout (`make own-checks`,
+`make own-checks-final`), and builds both revisions' hand-off views
+(`make views`) and compares their pins (`make lef-pins`). A layout rebuilt
+from the same commit is the same bit for bit, since every stage runs on
+eight threads.
+
 `make bench-agree` runs the bench's workload and mix runs for one seed each
 in Verilator and in the four-state simulator and fails unless every figure
 that the bench prints is the same in both. It takes about a minute and a
