@@ -188,3 +188,16 @@ Of the 370 registers, 256 are the copies of the down latch in the pipes and
 the ordered bit and hash in the pipes. The last 16 hold the ordered bit in
 each port's holding register, which synthesis removes from the base revision
 because nothing there reads it.
+
+6. Layout and sign-off
+======================
+
+``make final-layout`` runs the base revision's flow on the patched copy,
+from synthesis to GDS, into ``build/final``. Its settings, floorplan, SRAM
+places, pin order and power grid are the base revision's, and no logic is
+added to reach a size. ``signoff/rce_final.toml`` signs it off with the same
+locked limits, modes and corners as the base. Its frozen table takes the
+base revision's routed DEF as the start and holds the pins, their order
+and the outline. ``make floorplan-frozen`` holds the SRAMs, rows and grid
+to the base as well. The figures of the first run are given in the run
+record ``final_drop``.
