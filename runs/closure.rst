@@ -30,7 +30,7 @@ The run ended ``SIGNOFF PASS rce: 28 passed``. Lock, frozen, antenna,
 rebuilt, levels and faults had nothing to judge: the fresh clone had no
 locked copy beside it, the base revision freezes nothing, ASAP7 has no
 antenna rules, and no view, hardened block or fault is listed. The record
-check found all 18 figures equal to those of run d (``signoff_first.rst``),
+check found all 18 figures equal to those of run d (run record First Whole Sign-off, Base RTL),
 so the run repeats exactly.
 
 .. code-block:: text

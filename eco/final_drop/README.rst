@@ -200,4 +200,4 @@ locked limits, modes and corners as the base. Its frozen table takes the
 base revision's routed DEF as the start and holds the pins, their order
 and the outline. ``make floorplan-frozen`` holds the SRAMs, rows and grid
 to the base as well. The figures of the first run are given in the run
-record ``final_drop``.
+record Final Drop in Frozen Outline, section 2.

@@ -22,10 +22,10 @@ same outline and pins.
 
 The table gives each requirement beside the measured figure of each
 revision and the run that produced it. The base revision's layout and
-sign-off figures come from the closing run (`runs/closure.rst`), a fresh
+sign-off figures come from the closing run (run record Closure, Base Revision), a fresh
 clone's `make signoff` on commit 933d4e7, whose layout later commits
 rebuild bit for bit. The final drop's come from its first whole sign-off
-run (`runs/final_drop.rst`) on the layout of commit c3415a4.
+run (run record Final Drop in Frozen Outline) on the layout of commit c3415a4.
 
 | Requirement | Target | Base revision | Final drop | Run |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ open in `signoff/pending`. The global route of the base layout ends one
 track over capacity on one M6 edge where the status bus leaves an SRAM
 column, and that of the final drop 763 edges over, while detailed routing
 of both is clean. Fourteen trials of grid, regions, reserves, net layers
-and placement moved the excess without removing it (`runs/closure.rst`).
+and placement moved the excess without removing it (run record Closure, Base Revision, section 3).
 
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
 full size, the reference model and self-checking bench, whose stimulus
@@ -70,7 +70,7 @@ draws each random value in its own statement so that Verilator and the
 four-state simulator see the same figures for a seed, the constraints of
 both modes, the flow from synthesis to GDS on the frozen outline, the
 final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
-2 to 6, and the hand-off views of both revisions (`doc/integration.rst`).
+2 to 6, and the hand-off views of both revisions (Integration Notes, section 5).
 
 ## Use
 
