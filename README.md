@@ -53,16 +53,18 @@ IR drop are estimates.
 
 ## Status
 
-Both revisions pass the whole sign-off in both modes at SS, TT and FF,
-with the same outline and pins. The base revision ended SIGNOFF PASS in
-its closing run. The final drop passed every check but the record in its
-first run, because it had no recorded figures yet. The project's own checks
-pass on both layouts, except the global-route overflow check, which stays
-open in `signoff/pending`. The global route of the base layout ends one
-track over capacity on one M6 edge where the status bus leaves an SRAM
-column, and that of the final drop 763 edges over, while detailed routing
-of both is clean. Fourteen trials of grid, regions, reserves, net layers
-and placement moved the excess without removing it (run record Closure, Base Revision, section 3).
+Neither revision is signed off. The sign-off command passes both revisions
+whole, in both modes at SS, TT and FF, with the same outline and pins: the
+base revision ended SIGNOFF PASS in its closing run, and the final drop
+passed every check but the record in its first run, because it had no
+recorded figures yet. The project's own checks pass on both layouts except
+the global-route overflow check, which fails on both and stands open in
+`signoff/pending`. The global route of the base layout ends one track over
+capacity on one M6 edge where the status bus leaves an SRAM column, and
+that of the final drop 763 gcells over, while detailed routing of both is
+clean. Fourteen trials of grid, regions, reserves, net layers and placement
+moved the excess without removing it (run record Closure, Base Revision,
+section 3).
 
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
 full size, the reference model and self-checking bench, whose stimulus
