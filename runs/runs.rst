@@ -209,3 +209,27 @@ placer's final figure unless global route is named.
      - 6,493.5
      - 46.4% (54.6% routed)
      - 4.4%
+   * - ``release`` (base)
+     - f1d9927, ``--release``
+     - GDS, whole sign-off with release bars: PASS
+     - +18.9 (sign-off, func SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 1 track at global route
+     - 0
+     - 45,084
+     - 6,023.4
+     - 43.6% (50.6% routed)
+     - 4.2%
+   * - ``release`` (final drop)
+     - f1d9927, ``--release``
+     - GDS, whole sign-off with release bars: PASS
+     - +27.3 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 763 gcells at global route
+     - 0
+     - 48,673
+     - 6,493.5
+     - 46.4% (54.6% routed)
+     - 4.4%

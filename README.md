@@ -66,6 +66,14 @@ clean. Fourteen trials of grid, regions, reserves, net layers and placement
 moved the excess without removing it (run record Closure, Base Revision,
 section 3).
 
+## Release
+
+Release 1.0 is commit f1d9927, tagged `v1.0`. The sign-off command's
+release runs passed for both revisions on that tree (`SIGNOFF PASS rce: 29
+passed`, `SIGNOFF PASS rce_final: 30 passed`, run record Release 1.0). The
+release is marked not signed off, because the global-route overflow check
+fails on both layouts, as given under Status.
+
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
 full size, the reference model and self-checking bench, whose stimulus
 draws each random value in its own statement so that Verilator and the
