@@ -55,9 +55,9 @@ IR drop are estimates.
 
 Neither revision is signed off. The sign-off command passes both revisions
 whole, in both modes at SS, TT and FF, with the same outline and pins: the
-base revision ended SIGNOFF PASS in its closing run, and the final drop
-passed every check but the record in its first run, because it had no
-recorded figures yet. The project's own checks pass on both layouts except
+base revision ended SIGNOFF PASS in its closing run from a fresh clone, and
+both ended SIGNOFF PASS in the release runs, lock and record included. The
+project's own checks pass on both layouts except
 the global-route overflow check, which fails on both and stands open in
 `signoff/pending`. The global route of the base layout ends one track over
 capacity on one M6 edge where the status bus leaves an SRAM column, and
