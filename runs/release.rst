@@ -45,6 +45,29 @@ Every figure of both runs lay within the record's tolerance of the
 committed one. The base run took 27 minutes and the final drop's 37, most
 of it in the bench's build and the rule deck.
 
+3. From a clean checkout
+========================
+
+``make signoff`` then ran in a fresh clone of commit f1d9927 with an empty
+build folder and eight threads, in 1 h 41 min. It rebuilt both revisions to
+GDS, bit for bit the layouts above, and ended as listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make[1]: *** [Makefile:188: route-overflow] Error 1
+   make[2]: *** [Makefile:188: route-overflow] Error 1
+   ok:   build/rce/views/rce.lef and build/final/views/rce.lef: 1564 pins alike in name, direction, layer and shape
+   make: *** [Makefile:169: signoff] Error 1
+
+Every own check of both layouts passed, and each one's failing case
+failed, except the route-overflow check. Both revisions' views were built
+and their pins compared. The target failed at its end on that check alone.
+
+4. Status
+=========
+
 The release is not signed off. The project's route-overflow check fails on
 both layouts and stands in ``signoff/pending``: global routing ends over
 the adjusted capacity by 1 track on one M6 edge in the base layout and on

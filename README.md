@@ -72,7 +72,10 @@ Release 1.0 is commit f1d9927, tagged `v1.0`. The sign-off command's
 release runs passed for both revisions on that tree (`SIGNOFF PASS rce: 29
 passed`, `SIGNOFF PASS rce_final: 30 passed`, run record Release 1.0). The
 release is marked not signed off, because the global-route overflow check
-fails on both layouts, as given under Status.
+fails on both layouts, as given under Status. `make signoff` in a fresh
+clone of that commit rebuilt both layouts bit for bit, passed both
+sign-offs and every own check but that one, and built both revisions'
+views, in 1 h 41 min.
 
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
 full size, the reference model and self-checking bench, whose stimulus
