@@ -12,7 +12,7 @@ BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 FINAL_RTL_FILES  = $(addprefix $(FINAL)/,$(RTL_FILES))
 FINAL_TB_FILES   = $(addprefix $(FINAL)/,$(BENCH_FILES))
 
-.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout
+.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout congestion-final
 
 # =============================================================================
 # Patched copies
@@ -96,6 +96,10 @@ final-synth: $(FINAL)/patched
 # The base revision's flow, settings, outline and pins on the patched copy
 final-layout: $(FINAL)/patched
 	$(MAKE) --no-print-directory final BUILD=$(FINAL) RTL_FILES="$(FINAL_RTL_FILES)"
+
+# Global-route congestion of the final drop's routing stage
+congestion-final: final-layout
+	python3 scripts/congestion_image.py $(FINAL)/route/congestion_grid.txt runs/rce_final_route_congestion.png M2 M4 M6 M7
 
 # =============================================================================
 # Other settings and the runs left out of sign-off

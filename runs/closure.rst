@@ -113,6 +113,82 @@ would need fewer nets across the SRAM columns, which the four status copies
 of the RTL fix at 320, or more horizontal layers over the SRAMs, which the
 routing limit of M7 and the M8 and M9 supply mesh rule out.
 
+Regions for the pipes and their local tables
+--------------------------------------------
+
+A later census of the global routes of both layouts (base and final drop,
+as ``make signoff`` builds them) counted, at each double SRAM column, the
+nets whose guides cross it, by the first register or port behind their
+buffers. Both layouts carry the 320 status bus nets across every column,
+and the configuration registers that feed all four pipes add about 160
+nets in the base and about 200 in the final drop (its down-port mask adds
+65). At x = 92 um, over pipe 1's west SRAM, 1,031 nets cross in the base
+and 1,288 in the final drop, on all layers and at all heights.
+
+Synthesis keeps names on registers only, so the registers of each pipe
+were counted where they lie. In the final drop all 263 local-table
+registers of pipe 1 lie in pipe 0's strip, beyond pipe 1's west SRAM
+column, and all 263 of pipe 2 in pipe 3's strip; in the base 134 of pipe
+1's lie in pipe 2's strip. The local table (32 entries of 8 bits and their
+clock gates) meets its pipe only by a write bus, a read address and the
+candidate registers, so the placer moves it whole, with its read
+multiplexer. About 690 of the final drop's 763 gcells over capacity lie
+over pipe 1's west SRAM column and its pin edge (x = 76 to 96 um), which
+pipe 1's table
+wires cross; holding the tables in their pipes halves the excess (table
+below).
+
+Placement was then bounded by pipe. The variants below were run in a
+scratch copy of the flow, from floorplan to global route, on the netlists
+of the closing layout (8 threads) and of the final drop (4 threads); their
+scripts are not part of the repository. A cell belongs to pipe p when it
+is a register of the pipe, or a logic cell whose fan-in and fan-out cones,
+followed through logic as far as the next register, reach the registers of
+no other pipe (a port's registers count as its pipe's); about 7,400 cells
+a pipe. Past the first variant the port registers stayed free, under their
+pins, and the regions held their cells during global placement only,
+which then added no buffers: they were removed before the port, tree and
+repair buffers went in, since a region keeps every other cell out.
+Figures are gcells over the adjusted capacity at the end of the global
+route stage, and the base's setup slack at the tree's estimate (SS).
+
+======================================================  =====  ===========  ======
+Variant                                                 Base   Final drop   Setup
+======================================================  =====  ===========  ======
+None (the closing layouts)                              1      763          +31.6
+Pipe regions over the whole strip, shared rows south,   1027   not run      -48.0
+kept to the end (buffers pushed into the south rows)
+Pipe regions over the SRAM band only                    16     stopped,     +12.1
+                                                               congestion
+Band, and 8 rows above and 12 below between the SRAMs   20     306          +24.6
+Band, and 16 above and 20 below; copy fill 0.45         114    not run      not kept
+Whole strip, less 12 rows south and 12 rows north       121    2229         +9.2
+Band over the strip, full height between the SRAMs      13     153          +16.0
+Whole strip, rows over the columns held to 40% density  53     638          +8.1
+Local table regions only, above each copy region,       2      stopped by   +23.1
+placement buffering as before                                  scan stitch
+Local table regions only, no placement buffering        2      316          +15.5
+======================================================  =====  ===========  ======
+
+In the run that stopped at the scan stitch, global placement had put an
+inverter on scan_en, which the stitch script refuses.
+
+The final drop's excess falls by more than half once its local tables stay
+home, and to 153 gcells once every pipe stays between its SRAMs. The base
+does not improve: its excess was never a placement spill. Holding a pipe
+between its SRAMs fills the room there to 60% (base) or 65% (final drop)
+at placement, and the middle pipes' interiors, which every broadcast net
+also crosses, then fill on M4 and M6 (the excess moves from the columns to
+x = 100 to 120 um and 180 to 200 um). No variant reached zero on both revisions, so the
+flow is unchanged, both layouts stay as signed off, and the item stays in
+``signoff/pending``. The cause now stated for it is two-fold: the
+essential traffic across each column (status bus and configuration
+broadcast, 480 to 530 nets) fills the columns' M6, and the pipes' own
+logic cannot be kept off the columns without crowding the pipes
+themselves. Local-table regions are the change to take into a next
+floorplan revision, together with a change that thins the broadcast across
+the columns (configuration copies per pipe, in the RTL).
+
 4. Worst paths
 ==============
 

@@ -68,12 +68,21 @@ that margin is the one to watch in an ECO.
 
 The final drop's global route ends 763 gcells over capacity: 440 on M6,
 167 on M4, 141 on M2 and 15 on the vertical layers. The 9% more logic fills
-the same pipe strips to 54.6%. The M6 excess lies over and beside the
-double SRAM columns, as in the base, and the M2 and M4 excess mostly in the
-rows below the SRAMs of pipes 0 and 1, which hold the status capture logic. Detailed routing closed with no
-violation and sign-off's routing, DRC and LVS checks pass. The excess
-stands in ``signoff/pending`` with the base revision's, for the cause given
-in the closing run record.
+the same pipe strips to 54.6%. Of the 763, 688 lie over pipe 1's west SRAM
+column and its pin edge (x = 76 to 96 um), on every horizontal layer, as
+the map of that global route shows (``make congestion-final``; full gcells
+red, SRAM outlines white).
+
+.. image:: rce_final_route_congestion.png
+
+A later census of this layout found all 263 local-table registers of pipe 1
+placed in pipe 0's strip and all 263 of pipe 2 in pipe 3's strip, so that
+the tables' wires cross the SRAM columns; with the tables held in regions
+of their own pipes the excess halved, and with every pipe held between its
+SRAMs it fell to 153, but no variant reached zero on either revision
+(run record Closure, Base Revision, section 3). Detailed routing closed
+with no violation and sign-off's routing, DRC and LVS checks pass. The
+excess stands in ``signoff/pending`` with the base revision's.
 
 4. Own checks
 =============

@@ -233,3 +233,15 @@ placer's final figure unless global route is named.
      - 6,493.5
      - 46.4% (54.6% routed)
      - 4.4%
+   * - ``closure`` (region trials)
+     - netlists of da18419, scratch copy of the flow
+     - global route, nine variants
+     - +8.1 to +24.6 (tree estimate, base); -48.0 with regions kept
+     - 0 (base, but for regions kept)
+     - not judged
+     - base 2 to 1027, final drop 153 to 2229 gcells at global route
+     - not routed
+     - not kept
+     - not kept
+     - not kept
+     - not kept

@@ -63,8 +63,13 @@ the global-route overflow check, which fails on both and stands open in
 capacity on one M6 edge where the status bus leaves an SRAM column, and
 that of the final drop 763 gcells over, while detailed routing of both is
 clean. Fourteen trials of grid, regions, reserves, net layers and placement
-moved the excess without removing it (run record Closure, Base Revision,
-section 3).
+moved the excess without removing it. A later census found the final
+drop's excess over the SRAM column that pipe 1's local table crosses, after
+placement had put the tables of pipes 1 and 2 in the neighbouring strips.
+Nine trials of placement regions by pipe and by local table cut the final
+drop's excess to 153 gcells at best, but none reached zero on both
+revisions, so the flow and both layouts are unchanged (run record Closure,
+Base Revision, section 3).
 
 ## Release
 
