@@ -18,7 +18,7 @@ FLOW_FILES   = flow/config.mk $(wildcard flow/*.tcl) constraints/rce_func.sdc co
 REPORT_SCRIPTS = scripts/congestion_grid.tcl scripts/status_bus_routes.tcl scripts/route_overflow.py
 
 .PHONY: all function synth floorplan place cts route final check-floorplan check-floorplan-fails \
-        check-placed check-placed-fails early picture congestion timing ci FORCE
+        check-placed check-placed-fails early picture congestion route-demand timing ci FORCE
 
 all: place
 
@@ -57,6 +57,7 @@ include tools/reset_x.mk
 include tools/scan_shift.mk
 include eco/final_drop.mk
 include tools/views.mk
+include tools/route_demand.mk
 
 # =============================================================================
 # Stages
@@ -143,6 +144,14 @@ picture: $(BUILD)/place/rce.odb $(BUILD)/route/rce.odb
 congestion: $(BUILD)/place/rce.odb $(BUILD)/route/rce.odb
 	python3 scripts/congestion_image.py $(BUILD)/place/congestion_grid.txt runs/rce_place_congestion.png M2 M4 M6 M7
 	python3 scripts/congestion_image.py $(BUILD)/route/congestion_grid.txt runs/rce_route_congestion.png M2 M4 M6 M7
+
+# Horizontal tracks wanted and free across the SRAM columns, with every net
+# and without the trees of the configuration registers that all four pipes
+# read
+BROADCAST_REGISTERS := ^u_config\.(seed|global_low|global_high|my_group|my_router|terminal_base|nonmin_bias|random_hops|engine_base|sweep_done|down_ports)
+
+route-demand: $(BUILD)/cts/demand.txt
+	cat $<
 
 timing: $(BUILD)/final/rce.odb
 	$(SIGNOFF) run signoff/rce.toml --only slack,electrical,clocks --out build/signoff/rce-timing -j $(NUM_CORES)
