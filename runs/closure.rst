@@ -189,6 +189,80 @@ themselves. Local-table regions are the change to take into a next
 floorplan revision, together with a change that thins the broadcast across
 the columns (configuration copies per pipe, in the RTL).
 
+Tracks wanted against tracks free
+---------------------------------
+
+The tracks that the nets want across each SRAM column were then set
+against the tracks free there (``make route-demand`` and ``make
+route-demand-final``, on the clock-tree databases of both closing layouts,
+eight threads). Tracks wanted are those of a global route without a
+capacity limit. Tracks free are what the straps, rails, SRAM blockages and
+the 20% reserve leave, read from a global route with no signal net. Both
+are counted on the horizontal layers over the SRAMs (the band, where only
+M6 is open) and over the whole height of the die (the cut), at the gcell
+column of each double SRAM column where the band wants most. The second
+line of each column leaves out the fan-out trees, through buffers and
+inverters, of the configuration registers that all four pipes read (128
+registers and 1,019 nets in the base, 192 and 1,435 in the final drop).
+
+The band has 409 free tracks at every column. The cut has 1,159, 1,177 and
+1,186 in the base and 1,201, 1,163 and 1,143 in the final drop, west to
+east. The tracks wanted are listed below, with their share of those free.
+
+======================  =================  ===========  ===========  ===========  ===========
+Double SRAM column      Nets               Base band    Base cut     Final band   Final cut
+======================  =================  ===========  ===========  ===========  ===========
+x = 59.3 to 92.9 um     all                458 (112%)   1002 (86%)   520 (127%)   1261 (105%)
+\                       without broadcast  417 (102%)   877 (76%)    450 (110%)   1086 (90%)
+x = 134.4 to 167.9 um   all                431 (105%)   827 (70%)    523 (128%)   1010 (87%)
+\                       without broadcast  388 (95%)    700 (59%)    430 (105%)   819 (70%)
+x = 209.5 to 243.0 um   all                423 (103%)   695 (59%)    472 (115%)   894 (78%)
+\                       without broadcast  390 (95%)    578 (49%)    404 (99%)    761 (67%)
+======================  =================  ===========  ===========  ===========  ===========
+
+At pipe 1's west column the final drop wants 105% of the free tracks of the
+whole cut, so that layout cannot be routed within capacity as it is
+placed. In the base the band of every column wants 103 to 112% of its M6
+tracks while the cut keeps 14 to 41% free, so the router has to move 14 to
+49 nets a column from the band to the rows above and below. The same make
+targets also route both sets of nets within capacity, as a first route
+without repair. With every net it ends 4 gcells over in the base and 1,076
+in the final drop, and without the broadcast trees 3 and 6. The gcells
+left over lie on M6 at the SRAMs' pin edges (x = 92.3, 208.6 and 242.3 um),
+where the column's through traffic meets the pipe's long nets, which the
+router puts on M6 by their length.
+
+Further changes were run on the same databases in a scratch copy of the
+flow, whose scripts are not part of the repository. The moved SRAM pairs
+put every pin edge where the router's M4 edge into the pins' gcell is
+open, and 33,351 nets of the base and 34,187 of the final drop cross no
+SRAM column. Figures are gcells over capacity, after a first route or
+after the whole global-route stage with its repair, as named.
+
+=====================================================  ===========  =====  ===========
+Change                                                 Measured on  Base   Final drop
+=====================================================  ===========  =====  ===========
+None                                                   first route  4      1076
+None (the closing layouts)                             stage        1      763
+SRAM pairs moved by 1 to 5 sites                       first route  4      1109
+Nets that cross no SRAM column kept to M2 to M5        first route  4      1107
+M6 straps off over two double columns (497 free)       first route  43     not run
+M6 reserve 0.10 over SRAMs and halos, 0.20 elsewhere   stage        1      87
+Capacity cut by 30% round each gcell over, 5 rounds    first route  45     17824
+=====================================================  ===========  =====  ===========
+
+Demand follows capacity. Where tracks are added, nets that had gone round
+come back, and the router ends once every edge is within its tracks and a
+round gains nothing, a few tracks over the reserve. Where tracks are taken
+away, the excess moves to the next gcells and grows. In the final drop the
+broadcast trees are the excess (1,076 gcells to 6). In the base the excess
+is the router's last tracks at the pin edges and stays with or without
+them. A route with no gcell over on both revisions therefore needs fewer
+nets across the columns than the frozen RTL gives (configuration copies in
+each pipe take 14% off the final drop's cut at pipe 1's west column and
+leave 90%), and a margin in the band that none of the changes above gave.
+The item stays in ``signoff/pending``.
+
 4. Worst paths
 ==============
 
@@ -198,15 +272,15 @@ listed below. Every one runs from a crossbar status port into the cost
 reduction of the status capture unit, in the strip of pipe 3. Wire delay
 here is the RC delay of the nets. The wires' load is in the cell delays.
 
-======================  ===================================  =====  ======  ==========  =========
-Start                   End                                  Slack  Stages  Cell (ps)   Wire (ps)
-======================  ===================================  =====  ======  ==========  =========
+======================  ====================================  =====  ======  ==========  =========
+Start                   End                                   Slack  Stages  Cell (ps)   Wire (ps)
+======================  ====================================  =====  ======  ==========  =========
 ``xbar_status[454]``    ``u_status_capture.status_bus[281]``  18.9   10      344.5       0.7
 ``xbar_status[401]``    ``u_status_capture.status_bus[250]``  19.7   11      356.4       0.7
 ``xbar_status[377]``    ``u_status_capture.status_bus[236]``  20.7   11      357.3       0.8
 ``xbar_status[401]``    ``u_status_capture.status_bus[251]``  21.1   11      356.8       0.8
 ``xbar_status[409]``    ``u_status_capture.status_bus[256]``  22.4   11      355.7       0.8
-======================  ===================================  =====  ======  ==========  =========
+======================  ====================================  =====  ======  ==========  =========
 
 The worst path starts at the mean clock arrival (331.7 ps) plus the 480 ps
 outside the block. Of its 344.5 ps of cells, 157 ps are the cost logic (a

@@ -40,21 +40,21 @@ Every check passed but the record, which had no row for ``rce_final`` yet.
 
 The figures of the two revisions are compared below.
 
-============================================  ======================  ======================
-Figure                                        Base (closing run)      Final drop
-============================================  ======================  ======================
-Synthesized cells                             34,532                  36,961
-Routed cells                                  45,084                  48,673
-Scan-inserted utilization (routed)            43.6% (50.6%)           46.4% (54.6%)
-Setup SS / TT / FF (ps)                       +18.9 / +167.1 / +244.1  +27.3 / +170.3 / +246.1
-Hold SS / TT / FF (ps)                        +19.8 / +15.8 / +8.8    +21.2 / +15.2 / +8.3
-Port registers from the mean arrival, SS      11.3 ps                 41.9 ps
-Clock slew                                    35.9 ps                 29.3 ps
-IR drop VDD / VSS                             2.09% / 2.49%           2.12% / 2.56%
-Power at TT                                   60.7 mW                 63.2 mW
-Global route, edges over capacity             1                       763
-Detailed route violations                     0                       0
-============================================  ======================  ======================
+============================================  ========================  ======================
+Figure                                        Base (closing run)        Final drop
+============================================  ========================  ======================
+Synthesized cells                             34,532                    36,961
+Routed cells                                  45,084                    48,673
+Scan-inserted utilization (routed)            43.6% (50.6%)             46.4% (54.6%)
+Setup SS / TT / FF (ps)                       +18.9 / +167.1 / +244.1   +27.3 / +170.3 / +246.1
+Hold SS / TT / FF (ps)                        +19.8 / +15.8 / +8.8      +21.2 / +15.2 / +8.3
+Port registers from the mean arrival, SS      11.3 ps                   41.9 ps
+Clock slew                                    35.9 ps                   29.3 ps
+IR drop VDD / VSS                             2.09% / 2.49%             2.12% / 2.56%
+Power at TT                                   60.7 mW                   63.2 mW
+Global route, edges over capacity             1                         763
+Detailed route violations                     0                         0
+============================================  ========================  ======================
 
 The requirements give 47% for the final drop's scan-inserted netlist. The
 floorplan check measures 46.4% in the frozen outline, and no logic was
@@ -83,6 +83,15 @@ SRAMs it fell to 153, but no variant reached zero on either revision
 (run record Closure, Base Revision, section 3). Detailed routing closed
 with no violation and sign-off's routing, DRC and LVS checks pass. The
 excess stands in ``signoff/pending`` with the base revision's.
+
+The tracks that this layout's nets want were then counted against those
+free (``make route-demand-final``, run record Closure, Base Revision,
+section 3). Across pipe 1's west column the whole height of the die wants
+1,261 horizontal tracks where 1,201 are free (105%), and M6 over the SRAMs
+520 of 409 (127%), so no router can fit this placement within capacity.
+Without the fan-out trees of the 192 configuration registers that all four
+pipes read, the cut there wants 90% and a first route ends 6 gcells over
+instead of 1,076.
 
 4. Own checks
 =============

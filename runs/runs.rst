@@ -245,3 +245,15 @@ placer's final figure unless global route is named.
      - not kept
      - not kept
      - not kept
+   * - ``closure`` (tracks wanted and free)
+     - clock-tree databases of f1d9927, ``make route-demand``, scratch copy for six changes
+     - global route of the tree's database, first route and stage
+     - not judged
+     - not judged
+     - not judged
+     - first route base 4, final drop 1076; without the broadcast trees 3 and 6; changes 1 to 17824
+     - not routed
+     - not kept
+     - not kept
+     - not kept
+     - not kept

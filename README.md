@@ -69,7 +69,16 @@ placement had put the tables of pipes 1 and 2 in the neighbouring strips.
 Nine trials of placement regions by pipe and by local table cut the final
 drop's excess to 153 gcells at best, but none reached zero on both
 revisions, so the flow and both layouts are unchanged (run record Closure,
-Base Revision, section 3).
+Base Revision, section 3). `make route-demand` and `make route-demand-final`
+count the horizontal tracks that the nets want across each SRAM column
+against those free. M6 over the SRAMs is wanted at 103 to 112% of its free
+tracks in the base and 115 to 128% in the final drop, whose whole cut at
+pipe 1's west column wants 105%. Six further changes of capacity, SRAM
+position and net layers ended 1 to 17,824 gcells over, because the demand
+follows the capacity. A global route with no gcell over on both revisions
+needs fewer nets across the columns, such as configuration registers
+copied into each pipe, which is a change to the frozen RTL of both
+revisions (same record, section 3).
 
 ## Release
 
