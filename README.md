@@ -111,8 +111,8 @@ runs at `NONMIN_CANDIDATES` of 2 and 6 and the base bench runs that its
 sign-off leaves out, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check. From
-a clean clone with an empty home folder it passed in 21.6 minutes on
-commit f77f061, while a sign-off run shared the machine.
+a clean clone with an empty home folder it passed in 17.8 minutes on
+commit dc461bd.
 
 `make final` builds the base revision's routed layout and GDS, and
 `make final-layout` the final drop's, from the patched copy in the same
