@@ -248,6 +248,7 @@ SRAM pairs moved by 1 to 5 sites                       first route  4      1109
 Nets that cross no SRAM column kept to M2 to M5        first route  4      1107
 M6 straps off over two double columns (497 free)       first route  43     not run
 M6 reserve 0.10 over SRAMs and halos, 0.20 elsewhere   stage        1      87
+Global route without timing weights                    stage        1      744
 Capacity cut by 30% round each gcell over, 5 rounds    first route  45     17824
 =====================================================  ===========  =====  ===========
 

@@ -246,7 +246,7 @@ placer's final figure unless global route is named.
      - not kept
      - not kept
    * - ``closure`` (tracks wanted and free)
-     - clock-tree databases of f1d9927, ``make route-demand``, scratch copy for six changes
+     - clock-tree databases of f1d9927, ``make route-demand``, scratch copy for seven changes
      - global route of the tree's database, first route and stage
      - not judged
      - not judged
