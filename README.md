@@ -75,11 +75,10 @@ against those free. M6 over the SRAMs is wanted at 103 to 112% of its free
 tracks in the base and 115 to 128% in the final drop, whose whole cut at
 pipe 1's west column wants 105%. Seven further changes of capacity, SRAM
 position, net layers and timing weights ended 1 to 17,824 gcells over,
-because the demand
-follows the capacity. A global route with no gcell over on both revisions
-needs fewer nets across the columns, such as configuration registers
-copied into each pipe, which is a change to the frozen RTL of both
-revisions (same record, section 3).
+because the demand follows the capacity. A global route with no gcell over
+on both revisions needs fewer nets across the columns, such as
+configuration registers copied into each pipe, which is a change to the
+frozen RTL of both revisions (same record, section 3).
 
 ## Release
 
