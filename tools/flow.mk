@@ -89,7 +89,7 @@ $(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha
 	$(call report_stage,cts)
 
 # Global routing is kept as a stage of its own, with its congestion grid
-# and the gcells over capacity, which the route-overflow check judges.
+# and the gcells over capacity, which make route-overflow reports.
 $(BUILD)/route/global_route.odb: $(BUILD)/route/inputs.sha
 	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(@D)/congestion_grid.txt
 	$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_RESULTS))/5_1_grt.odb > $(abspath $(@D))/global_route.log 2>&1 \
