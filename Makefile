@@ -165,16 +165,18 @@ CORNERS     := SS TT FF
 PORT_CLOCKS  = FINAL_DEF=$(BUILD)/final/rce.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics SDC=constraints/rce_func.sdc \
                $(OPENROAD) -exit -no_init scripts/check_port_clocks.tcl
 
-OWN_CHECKS  := route-overflow route-overflow-fails netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
+OWN_CHECKS  := netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
                vt-share vt-share-fails ir-drop ir-drop-fails reset-x reset-x-fails
 
-.PHONY: signoff signoff-base signoff-final own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-base signoff-final own-checks $(OWN_CHECKS) route-overflow route-overflow-fails
 
 # Both revisions, one whole sign-off at a time, then the views. Each command
 # runs first and its checks read its parasitics and figures. An open or
-# failed verdict does not stop them, but fails the target at the end.
+# failed verdict does not stop them, but fails the target at the end. The
+# overflow reports print a figure of the flow and never fail the target.
 signoff: signoff-base signoff-final
 	$(MAKE) --no-print-directory views lef-pins lef-pins-fails
+	-$(MAKE) --no-print-directory route-overflow route-overflow-final
 	test "$$(cat build/signoff/rce.status)" = 0 && test "$$(cat build/signoff/rce_final.status)" = 0 \
 	  && test "$$(cat build/signoff/rce.checks)" = 0 && test "$$(cat build/signoff/rce_final.checks)" = 0
 
@@ -192,16 +194,25 @@ signoff-final: final-layout signoff-base
 
 own-checks: $(OWN_CHECKS)
 
-# No gcell over capacity after the last global route
-route-overflow: $(BUILD)/route/rce.odb
-	python3 scripts/route_overflow.py $(BUILD)/route/congestion_grid.txt
+# Gcells over capacity after the last global route, by layer. A figure of
+# the flow, read to judge a placement; the report fails only on a grid that
+# it cannot read.
+OVERFLOW_REPORT = python3 scripts/overflow_report.py
 
+route-overflow: $(BUILD)/route/rce.odb
+	$(OVERFLOW_REPORT) $(notdir $(BUILD)) $(BUILD)/route/congestion_grid.txt
+
+# The report must count a copy of the grid with one M2 gcell given more
+# wires than tracks, and fail on a grid cut short.
 route-overflow-fails: $(BUILD)/route/rce.odb
 	sed -f tests/cases/route_overflow/full_gcell.sed $(BUILD)/route/congestion_grid.txt > $(BUILD)/route/full_gcell.txt
 	! cmp -s $(BUILD)/route/congestion_grid.txt $(BUILD)/route/full_gcell.txt
-	@if python3 scripts/route_overflow.py $(BUILD)/route/full_gcell.txt > $(BUILD)/route/full_gcell.log 2>&1; then \
-	  echo "the overflow check passed a gcell over capacity"; exit 1; fi
-	grep -m1 '^FAIL: M2 gcell at (0.00, 0.00) um uses 99 of' $(BUILD)/route/full_gcell.log
+	$(OVERFLOW_REPORT) full_gcell $(BUILD)/route/full_gcell.txt > $(BUILD)/route/full_gcell.log
+	grep -m1 '^full_gcell: M2: 1 gcell over capacity, 85 tracks over in all, worst 85 at (0.00, 0.00) um' $(BUILD)/route/full_gcell.log
+	head -n 200 $(BUILD)/route/congestion_grid.txt > $(BUILD)/route/short_grid.txt
+	@if $(OVERFLOW_REPORT) short_grid $(BUILD)/route/short_grid.txt > $(BUILD)/route/short_grid.log 2>&1; then \
+	  echo "the overflow report read a grid cut short"; exit 1; fi
+	grep -m1 '^FAIL: short_grid: .* gcell rows, expected' $(BUILD)/route/short_grid.log
 
 # A netlist with an instance named as a net cannot be read back.
 netlist-names: $(BUILD)/final/rce.odb

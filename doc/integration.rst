@@ -114,7 +114,11 @@ View                            Use
 The two revisions' abstracts have the same 1,564 pins in name, direction,
 layer and shape, and each abstract's pins equal its layout's
 (``make lef-pins``). Their outline, SRAMs, rows and power grid are the same
-(``make floorplan-frozen``).
+(``make floorplan-frozen``). Both layouts route clean in detail and pass
+the sign-off routing, DRC and LVS checks, though their global route ends
+over capacity (base 1 gcell, final drop 763, over the SRAM columns), which
+leaves little free metal over pipe 1's west SRAM column of the final drop
+for a later metal change.
 
 5.1 Timing model
 ----------------

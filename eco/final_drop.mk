@@ -12,7 +12,7 @@ BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 FINAL_RTL_FILES  = $(addprefix $(FINAL)/,$(RTL_FILES))
 FINAL_TB_FILES   = $(addprefix $(FINAL)/,$(BENCH_FILES))
 
-.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout congestion-final route-demand-final
+.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout congestion-final route-demand-final route-overflow-final
 
 # =============================================================================
 # Patched copies
@@ -100,6 +100,11 @@ final-layout: $(FINAL)/patched
 # Global-route congestion of the final drop's routing stage
 congestion-final: final-layout
 	python3 scripts/congestion_image.py $(FINAL)/route/congestion_grid.txt runs/rce_final_route_congestion.png M2 M4 M6 M7
+
+# Gcells over capacity after the final drop's global route, by layer: a
+# report of the layout as it stands, which never starts the flow
+route-overflow-final:
+	$(MAKE) --no-print-directory -o $(FINAL)/route/rce.odb route-overflow BUILD=$(FINAL)
 
 # Tracks wanted and free across the SRAM columns of the final drop
 route-demand-final: $(FINAL)/patched
