@@ -15,7 +15,9 @@ working concrete cases through it. Each finding below was shown with a
 failing case, and the plan was changed before any RTL was written. Findings
 R9 to R11 come from a second review of the plan, made after the RTL of the
 base revision and of the final drop existed, and each of them was shown
-failing on that RTL by the bench run that covers it. The last column names
+failing on that RTL by the bench run that covers it. Findings R12 to R21
+come from a review of revision 1.1's plan, the configuration copies in
+each pipe (Block Specification, section 2.5), made before its RTL. The last column names
 the bench run or flow run that covers a finding. Bench runs are named by
 their ``+test`` argument.
 
@@ -134,6 +136,79 @@ their ``+test`` argument.
        drained.
      - ``test=ordered_recover`` of the final drop, and the flow check of
        every run of the final drop
+   * - R12
+     - Revision 1.1. The copies add 381 flip-flops (base) and 591 (final
+       drop) at 0.36 um2, which takes the final drop's scan-inserted
+       netlist from 46.4% to 48.2%, over the 47% starting utilization, and
+       the base from 43.6% to 44.8%, in a frozen outline.
+     - Serious
+     - The seed is not copied, since the LFSR reloads from the bus data
+       register (289 and 499 flip-flops). The excess over 43.5% and 47% is
+       stated as the cost of routability, with each revision's measured
+       utilization, and no unit is shrunk.
+     - ``make check-floorplan`` on each revision's placement, figures in
+       the revision's run record
+   * - R13
+     - Revision 1.1, final drop. A read of DOWN_LO committing at ``Et+6``,
+       the edge of a preceding clear, would return the bits just cleared.
+     - Minor
+     - None needed once stated: a register write commits at ``Et+3``, the
+       next header comes in ``t+5`` and a read commits at ``Et+8`` or later.
+       The decoder's timing is now given in section 2.5.
+     - ``make directed-final``, clear followed at once by a read
+   * - R14
+     - Revision 1.1. The bound "next data word at ``t+6``" that the read-back
+       and the clear data rest on was not derived.
+     - Minor
+     - Section 2.5 gives the answer timing of a register write and the
+       edges at which the pipes' bus data registers load.
+     - ``make directed``, ``make directed-final``, back-to-back packets
+   * - R15
+     - Revision 1.1, final drop. The plan said the down mask is registered
+       twice but counted one 64-bit register.
+     - Minor
+     - One new register; the second use is the existing draw mask. Text
+       corrected.
+     - Final drop plan, section 2
+   * - R16
+     - Revision 1.1, final drop. The plan's register count still put the
+       latch in the decoder, 210 flip-flops short.
+     - Minor
+     - Count rewritten with the latch in every pipe's copy.
+     - Final drop plan, section 2
+   * - R17
+     - Revision 1.1. The chains were said to grow by about 32, which counts
+       four copies added rather than three.
+     - Minor
+     - About 18 (base) and 31 (final drop); measured lengths come from the
+       stitch.
+     - ``make scan-shift`` on each revision
+   * - R18
+     - Revision 1.1. A reload strobe behind SEED's clock gate would stay at
+       1 and reload the LFSR at every edge.
+     - Minor
+     - The reload strobe is a flip-flop of its own with no gate.
+     - ``make directed``, SEED write; every bench run that writes SEED
+   * - R19
+     - Revision 1.1. The read-back path from pipe 0's copy to the decoder
+       was not among the nets that cross an SRAM column.
+     - Minor
+     - The read multiplexer sits in pipe 0 and returns 32 bits; the decoder
+       is held in pipe 0's strip, so the path crosses no column.
+     - ``make route-demand`` on each revision
+   * - R20
+     - The specification gated every stage register of a pipe, while the
+       final drop's plan said the gather-stage registers load every cycle.
+     - Minor
+     - Section 3.3 now names the gated registers; the registers into the
+       gather stage load every cycle.
+     - Block Specification, section 3.3
+   * - R21
+     - The final drop's plan cited finding R6 for the ordered rules, the
+       specification R10 and R11.
+     - Minor
+     - Both cite R10 and R11.
+     - Final drop plan, section 1
 
 2. Note on static IR drop
 =========================
