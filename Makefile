@@ -58,7 +58,6 @@ include tools/scan_shift.mk
 include eco/final_drop.mk
 include tools/views.mk
 include tools/route_demand.mk
-include tests/directed/directed.mk
 
 # =============================================================================
 # Stages
@@ -451,5 +450,5 @@ function:
 	$(SIGNOFF) run signoff/rce.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff-function -j $(NUM_CORES)
 
-ci: function reset-x reset-x-fails final-range final-extra directed directed-final directed-fails \
-    place check-placed check-placed-fails check-floorplan check-floorplan-fails equivalence early
+ci: function reset-x reset-x-fails final-range final-extra place check-placed check-placed-fails \
+    check-floorplan check-floorplan-fails equivalence early

@@ -8,7 +8,6 @@
     "rtl/rce_port.sv",
     "rtl/rce_status_capture.sv",
     "rtl/rce_config.sv",
-    "rtl/rce_pipe_config.sv",
     "rtl/rce_intake.sv",
     "rtl/rce_route_table.sv",
     "rtl/rce_local_table.sv",

@@ -8,7 +8,6 @@
     "build/final/rtl/rce_port.sv",
     "build/final/rtl/rce_status_capture.sv",
     "build/final/rtl/rce_config.sv",
-    "build/final/rtl/rce_pipe_config.sv",
     "build/final/rtl/rce_intake.sv",
     "build/final/rtl/rce_route_table.sv",
     "build/final/rtl/rce_local_table.sv",

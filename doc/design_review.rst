@@ -16,8 +16,12 @@ failing case, and the plan was changed before any RTL was written. Findings
 R9 to R11 come from a second review of the plan, made after the RTL of the
 base revision and of the final drop existed, and each of them was shown
 failing on that RTL by the bench run that covers it. Findings R12 to R21
-come from a review of revision 1.1's plan, the configuration copies in
-each pipe (Block Specification, section 2.5), made before its RTL. The last column names
+come from a review of the plan of revision 1.1, which gave each pipe its
+own copy of the configuration registers that it reads, made before its
+RTL. That revision was not released (run record Revision 1.1 Attempts).
+Its plan, with the sections that these rows cite, its RTL and the directed
+bench named in the last column are at commits b338b67, 20e102d and
+f37541e. The last column names
 the bench run or flow run that covers a finding. Bench runs are named by
 their ``+test`` argument.
 
@@ -154,7 +158,7 @@ their ``+test`` argument.
      - Minor
      - None needed once stated: a register write commits at ``Et+3``, the
        next header comes in ``t+5`` and a read commits at ``Et+8`` or later.
-       The decoder's timing is now given in section 2.5.
+       The decoder's timing is given in section 2.5 of that plan.
      - ``make directed-final``, clear followed at once by a read
    * - R14
      - Revision 1.1. The bound "next data word at ``t+6``" that the read-back
@@ -164,11 +168,11 @@ their ``+test`` argument.
        edges at which the pipes' bus data registers load.
      - ``make directed``, ``make directed-final``, back-to-back packets
    * - R15
-     - Revision 1.1, final drop. The plan said the down mask is registered
-       twice but counted one 64-bit register.
+     - Final drop. The plan said the down mask is registered twice but
+       counted one 64-bit register.
      - Minor
      - One new register; the second use is the existing draw mask. Text
-       corrected.
+       corrected in the final drop's plan of both releases.
      - Final drop plan, section 2
    * - R16
      - Revision 1.1, final drop. The plan's register count still put the
@@ -182,7 +186,9 @@ their ``+test`` argument.
      - Minor
      - About 18 (base) and 31 (final drop); measured lengths come from the
        stitch.
-     - ``make scan-shift`` on each revision
+     - ``make check-floorplan`` on revision 1.1's first placement: chains
+       of 406 to 407 flip-flops (base, 387 to 390 before) and 442 to 444
+       (final drop, 411 to 412 before)
    * - R18
      - Revision 1.1. A reload strobe behind SEED's clock gate would stay at
        1 and reload the LFSR at every edge.
@@ -195,19 +201,20 @@ their ``+test`` argument.
      - Minor
      - The read multiplexer sits in pipe 0 and returns 32 bits; the decoder
        is held in pipe 0's strip, so the path crosses no column.
-     - ``make route-demand`` on each revision
+     - Net census over pipe 0's east SRAM column, first attempt of
+       revision 1.1
    * - R20
      - The specification gated every stage register of a pipe, while the
        final drop's plan said the gather-stage registers load every cycle.
      - Minor
-     - Section 3.3 now names the gated registers; the registers into the
+     - Section 3.3 names the gated registers; the registers into the
        gather stage load every cycle.
      - Block Specification, section 3.3
    * - R21
      - The final drop's plan cited finding R6 for the ordered rules, the
        specification R10 and R11.
      - Minor
-     - Both cite R10 and R11.
+     - Both cite R10 and R11, in both releases.
      - Final drop plan, section 1
 
 2. Note on static IR drop

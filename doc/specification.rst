@@ -71,7 +71,6 @@ Candidate select                               ``rce_select``            4
 VC assigner                                    ``rce_vc_assign``         4
 Lookup pipe                                    ``rce_pipe``              4
 Configuration decoder, registers, table bus    ``rce_config``            1
-Configuration copy of the fields a pipe reads  ``rce_pipe_config``       4
 SRAM wrapper                                   ``rce_sram_256x64``       8
 Clock gate wrapper                             ``rce_clock_gate``
 Reset synchronizer                             ``rce_reset_sync``        1
@@ -90,8 +89,6 @@ A route table holds 512 entries of 64 bits, split over two 256-word SRAMs by
 ``dst_group[8]``. Each pipe has its own copy, so the block holds eight
 SRAMs. Configuration writes go to all four copies in one cycle. The
 local-router table holds 32 entries of 7 bits in flip-flops in each pipe.
-Register writes reach the pipes' configuration copies over the same table
-bus (section 2.5).
 
 2.4 Pipeline
 ------------
@@ -118,94 +115,6 @@ the select is three cycles against a limit of three. The gather and select
 stages therefore stay back to back, and the capture and copy registers are
 the only two on the 320-bit broadcast. No register can be added to the
 broadcast without breaking the status-age limit.
-
-2.5 Configuration copies
-------------------------
-
-Each pipe keeps its own copy of the register fields that it reads, so that
-no configuration register fans out across the SRAM columns. The decoder
-keeps CTRL and STATUS, which no pipe reads, and SEED, and answers reads of
-the other registers from pipe 0's copy. The copied fields are listed below.
-
-=============  =========================================  ====
-Register       Copy in each pipe                          Bits
-=============  =========================================  ====
-ENGINE         ``engine_base``                            2
-LOCATION       ``my_group``, ``my_router``                14
-TERMINAL       ``terminal_base``                          6
-GLOBAL_LO/HI   ``global_mask``                            64
-ROUTING        ``nonmin_bias``, ``random_hops``           8
-SEED           LFSR reload strobe                         1
-=============  =========================================  ====
-
-A pipe reads the seed only when its LFSR reloads, so it keeps no copy of
-it. The LFSR reloads from the pipe's table-bus data register, which still
-holds the written word then.
-
-The decoder writes the copies over the table bus, which already reaches
-every pipe with one register in each pipe's intake. A write of a copied
-register puts a register strobe, the register address (on the table
-address) and the data word (on the low half of the table write data) on
-the bus. It takes no table cycle, so no grant is held for it. The decoder
-commits a register write at edge ``Et+3`` and registers the answer's
-header there, so the answer leaves in cycle ``t+4`` at the earliest, the
-next header is accepted in ``t+5`` and the next data word in ``t+6``. The
-steps of a write whose last word is accepted in cycle ``t`` are given
-below, by the edge ``E`` that ends each cycle.
-
-========  ===========================================  =============================================
-Edge      Decoder                                      Every pipe
-========  ===========================================  =============================================
-``Et``    Packet registers take the data word
-``Et+1``  Strobe and address into the bus registers,
-          for a packet without error
-``Et+2``                                               Intake registers strobe, address and data
-``Et+3``  CTRL, STATUS or SEED written                 Copy written
-``Et+4``                                               SEED only: reload strobe to the LFSR
-``Et+5``                                               SEED only: LFSR reloads from the bus data
-========  ===========================================  =============================================
-
-Every copy therefore changes at the edge at which release 1.0 wrote the
-decoder's register, and a write takes effect in cycle ``t+4`` in all four
-pipes, as before and inside the window of Interface Datasheet section 5.5.
-The LFSR reload keeps its timing. The reload strobe is a flip-flop of its
-own with no clock gate, so it falls again after one cycle. The bus strobe
-registers, the copies and the reload strobe are reset by the synchronized
-reset to the registers' reset values, so a reset at any step of a write
-leaves the four copies equal, and the LFSR loads its reset seed as before.
-A packet with an error puts nothing on the bus. The pipes' bus data
-registers load only with a bus strobe, and the next packet reaches them at
-edge ``Et+8`` at the earliest, so they hold the word until its last use at
-``Et+6``. A read of a copied register samples pipe 0's copy at the read's
-own commit, at edge ``Et+8`` or later.
-
-Pipe 0 holds the read multiplexer of its copy, addressed by the decoder's
-packet address, and returns one 32-bit word. The decoder is held in pipe
-0's strip, so neither the address nor the word crosses an SRAM column. In
-the other pipes the multiplexer has no load and synthesis removes it.
-
-In the final drop each pipe also keeps a copy of the down latch (Interface
-Datasheet, section 8.2), in place of the decoder's latch, and reads of
-DOWN_LO and DOWN_HI are answered from pipe 0's copy. Every copy is set by
-the same events in the same cycle: the alive bits of the status bus, which
-every pipe already receives, and the dead port of each pipe's reroute
-lookup in the table stage, which each pipe sends to the other pipes as a
-valid bit and a 6-bit port. A write of DOWN_LO or DOWN_HI reaches the
-copies over the bus as above, and each copy delays the clear by three
-stages, so the clear lands at the edge ``Et+6`` in every copy, as it did in
-the decoder's latch. Each pipe's table stage reads its own copy, so 28
-event wires cross each column between pipes, in place of the 64-bit latch.
-The clear of a DOWN write lands at ``Et+6``, before the commit of any read
-that follows it.
-
-The copies move 94 flip-flops and six clock gates from the decoder into
-each pipe and add a reload strobe there, 289 flip-flops more in the base
-revision. The final drop moves its down latch and six clear-delay
-flip-flops into each pipe, 210 more, and gains three more copies of the
-latch's set logic. The copies serve routability only: without them the
-fan-out trees of these registers cross every SRAM column, and the tracks
-that the nets want over the SRAMs exceed those free (run record Closure,
-Base Revision, section 3).
 
 3. Clocks, modes and reset
 ==========================
@@ -256,11 +165,11 @@ so that the registers at both ends are equally far from the pin and the port
 registers at the north edge are only the strip's 60 um height further. The SRAM clock pins hang on the register tree,
 not on a separate macro tree, so that the SRAMs and the registers that feed
 and take their data are clocked together. Clock gates sit in front of the
-port holding registers, the configuration registers and their copies,
-every local-table entry, the LFSRs, and the intake's request registers, the
-route entry and the select-stage registers of each pipe, which load only
-with a valid lookup. The registers that carry a lookup into the gather
-stage load every cycle.
+port holding registers, the configuration registers, every local-table
+entry, the LFSRs, and the intake's request registers, the route entry and
+the select-stage registers of each pipe, which load only with a valid
+lookup. The registers that carry a lookup into the gather stage load every
+cycle.
 The synchronized reset opens every gate in front of a register that has a
 reset, so that gated registers see it. The test enable of every gate is
 ``scan_en``.
@@ -301,29 +210,9 @@ behaviour seen at the ports.
 
 Every flip-flop is a scan flip-flop. The chains are stitched by location
 after global placement into 16 chains of 387 to 390 of the 6,216 flip-flops, chains 0 to
-7 with their pins on the west edge and 8 to 15 on the east edge. The
-configuration copies of revision 1.1 join the chains like any other
-flip-flop, and lengthen each by about 18 in the base revision and 31 in
-the final drop. No chain
+7 with their pins on the west edge and 8 to 15 on the east edge. No chain
 ends on the first stage of the reset synchronizer. ``scan_en`` is buffered
 as a tree. While ``test_mode`` is 1 the SRAM enables are held off.
-
-3.6 Hold repair
----------------
-
-Setup is repaired at SS and hold at FF and SS, once the tree is built and
-again after global routing, with a hold margin of 10 ps over sign-off's
-8 ps uncertainty. The crossbar status inputs are the exception. Their
-capture registers are clocked 30 to 45 ps after the mean arrival, so each
-input needs about 20 ps of delay at FF, and every delay cell there costs
-about 2.5 times its fast-corner delay in setup at SS, on the paths that
-also carry the cost reduction. The estimates at the tree and at global
-routing read the skew of these paths 8 to 25 ps worse than extraction, so
-with the full margin the repair added one delay cell too many (release
-1.0: 147 ps of delay cells on the worst path at SS, +18.9 ps of setup).
-From revision 1.1 the layout repairs the status inputs' hold with no
-margin beyond sign-off's uncertainty, and sign-off still times them from
-the functional constraints.
 
 4. Floorplan
 ============
@@ -372,21 +261,6 @@ adds one term to each table slot's usable flag in the gather stage, and the
 synthesized base went from 34,590 to 34,540 cells. The scan-inserted netlist
 still lands at 43.6% in the frozen outline.
 
-Revision 1.1 makes a second change, for routability, in both revisions:
-the configuration copies of section 2.5. Global routing of release 1.0
-ended over capacity on the SRAM columns, because the tracks that the nets
-want over the SRAMs exceed M6's free tracks there, and the configuration
-registers' fan-out trees were a large share of those nets. By the count
-of section 2.5, at 0.36 um2 for each scan flip-flop, the copies add about
-104 um2 (2.0%) to the base revision's scan-inserted netlist and 180 um2
-(3.3%) to the final drop's, before their gates and decoders. That takes
-the base from 43.6% to about 44.5% of this outline, against the 43.5% for
-which the outline was sized, and the final drop from 46.4% to about 48%,
-against the 47% that the requirements give as its starting utilization.
-The outline is frozen, so the added area is accepted as the cost of
-routability and is not recovered by shrinking any unit. The measured
-figures of each revision are given with its run.
-
 4.2 Macros
 ----------
 
@@ -402,16 +276,6 @@ rows below hold the status capture registers and the cost reduction. The
 configuration unit sits at the west end. Its table bus runs the length of
 the strip with one register in every pipe, so every pipe sees a table access
 in the same cycle.
-
-Only the status bus, the table bus, the final drop's reroute events and the
-request and response paths of ports whose tiles lie over a neighbouring
-strip need to cross an SRAM column. Each pipe's local-router table (32
-entries and its read multiplexer) and its configuration copy are therefore
-held by placement regions to the pipe's own strip, between its two SRAMs,
-and the decoder to the strip's west end, next to its pins. The regions are
-drawn by the floorplan scripts from the SRAMs' positions, as the status
-copy regions are. The read-back word from pipe 0's copy to the decoder
-stays within pipe 0's strip.
 
 4.3 Pins
 --------

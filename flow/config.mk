@@ -88,12 +88,9 @@ export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.90
 # Ports get a plain buffer, never a delay cell.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 
-# The local tables, configuration copies and decoder are held to their
-# strips during global placement only. Chains are stitched once the flops
-# have their places. The flop order of each chain is kept for the scan
-# shift simulation.
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/rce_pipe_regions.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/rce_post_place.tcl
+# Chains are stitched once the flops have their places. The flop order of
+# each chain is kept for the scan shift simulation.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/rce_scan_stitch.tcl
 export RCE_SCAN_CHAINS        = $(RESULTS_DIR)/scan_chains.txt
 
 # =============================================================================

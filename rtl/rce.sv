@@ -33,16 +33,22 @@ module rce
 
   // Configuration
   logic                                request_enable_next;
+  logic [1:0]                          engine_base;
+  logic [8:0]                          my_group;
+  logic [4:0]                          my_router;
+  logic [5:0]                          terminal_base;
+  logic [63:0]                         global_mask;
+  logic [5:0]                          nonmin_bias;
+  logic [1:0]                          random_hops;
+  logic [31:0]                         seed;
+  logic                                seed_load;
   logic                                parity_error;
-  logic [7:0]                          copy_read_address;
-  logic [31:0]                         copy_read_value;
 
   // Table bus
   logic                                table_request;
   logic                                table_write;
   logic                                table_local;
   logic                                table_sweep;
-  logic                                table_register;
   logic [8:0]                          table_address;
   logic [63:0]                         table_write_data;
   logic [1:0]                          table_pipe;
@@ -58,7 +64,6 @@ module rce
   logic [PIPES-1:0][RSP_BITS-1:0]      pipe_response_word;
   logic [PIPES-1:0][63:0]              pipe_table_read_data;
   logic [PIPES-1:0]                    pipe_parity_error;
-  logic [PIPES-1:0][31:0]              pipe_read_value;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;
@@ -92,14 +97,20 @@ module rce
     .cfg_out_data        (cfg_out_data),
     .cfg_out_ready       (cfg_out_ready),
     .request_enable_next (request_enable_next),
+    .engine_base         (engine_base),
+    .my_group            (my_group),
+    .my_router           (my_router),
+    .terminal_base       (terminal_base),
+    .global_mask         (global_mask),
+    .nonmin_bias         (nonmin_bias),
+    .random_hops         (random_hops),
+    .seed                (seed),
+    .seed_load           (seed_load),
     .parity_error        (parity_error),
-    .copy_read_address   (copy_read_address),
-    .copy_read_value     (copy_read_value),
     .table_request       (table_request),
     .table_write         (table_write),
     .table_local         (table_local),
     .table_sweep         (table_sweep),
-    .table_register      (table_register),
     .table_address       (table_address),
     .table_write_data    (table_write_data),
     .table_pipe          (table_pipe),
@@ -109,10 +120,6 @@ module rce
   // Read data of the copy named in the packet
   assign table_read_data = pipe_table_read_data[table_pipe];
   assign parity_error    = |pipe_parity_error;
-
-  // Registers that the pipes copy are read back from pipe 0, beside the
-  // decoder. The other pipes' read ports are tied off.
-  assign copy_read_value = pipe_read_value[0];
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -152,112 +159,136 @@ module rce
     .NONMIN_CANDIDATES (NONMIN_CANDIDATES),
     .PIPE              (0)
   ) u_pipe0 (
-    .clk                   (clk),
-    .rst                   (reset),
-    .scan_en               (scan_en),
-    .test_mode             (test_mode),
-    .port_valid            (request_valid[3:0]),
-    .port_request          (request_word[159:0]),
-    .port_grant            (grant[3:0]),
-    .response_valid        (pipe_response_valid[0]),
-    .response_port         (pipe_response_port[0]),
-    .response_word         (pipe_response_word[0]),
-    .status_bus            (status_bus),
-    .table_request         (table_request),
-    .table_write           (table_write),
-    .table_local           (table_local),
-    .table_sweep           (table_sweep),
-    .table_register        (table_register),
-    .table_address         (table_address),
-    .table_write_data      (table_write_data),
-    .table_read_data       (pipe_table_read_data[0]),
-    .parity_error          (pipe_parity_error[0]),
-    .register_read_address (copy_read_address),
-    .register_read_value   (pipe_read_value[0])
+    .clk               (clk),
+    .rst               (reset),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .port_valid        (request_valid[3:0]),
+    .port_request      (request_word[159:0]),
+    .port_grant        (grant[3:0]),
+    .response_valid    (pipe_response_valid[0]),
+    .response_port     (pipe_response_port[0]),
+    .response_word     (pipe_response_word[0]),
+    .status_bus        (status_bus),
+    .engine_base       (engine_base),
+    .my_group          (my_group),
+    .my_router         (my_router),
+    .terminal_base     (terminal_base),
+    .global_mask       (global_mask),
+    .nonmin_bias       (nonmin_bias),
+    .random_hops       (random_hops),
+    .seed              (seed),
+    .seed_load         (seed_load),
+    .table_request     (table_request),
+    .table_write       (table_write),
+    .table_local       (table_local),
+    .table_sweep       (table_sweep),
+    .table_address     (table_address),
+    .table_write_data  (table_write_data),
+    .table_read_data   (pipe_table_read_data[0]),
+    .parity_error      (pipe_parity_error[0])
   );
 
   rce_pipe #(
     .NONMIN_CANDIDATES (NONMIN_CANDIDATES),
     .PIPE              (1)
   ) u_pipe1 (
-    .clk                   (clk),
-    .rst                   (reset),
-    .scan_en               (scan_en),
-    .test_mode             (test_mode),
-    .port_valid            (request_valid[7:4]),
-    .port_request          (request_word[319:160]),
-    .port_grant            (grant[7:4]),
-    .response_valid        (pipe_response_valid[1]),
-    .response_port         (pipe_response_port[1]),
-    .response_word         (pipe_response_word[1]),
-    .status_bus            (status_bus),
-    .table_request         (table_request),
-    .table_write           (table_write),
-    .table_local           (table_local),
-    .table_sweep           (table_sweep),
-    .table_register        (table_register),
-    .table_address         (table_address),
-    .table_write_data      (table_write_data),
-    .table_read_data       (pipe_table_read_data[1]),
-    .parity_error          (pipe_parity_error[1]),
-    .register_read_address (8'h00),
-    .register_read_value   (pipe_read_value[1])
+    .clk               (clk),
+    .rst               (reset),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .port_valid        (request_valid[7:4]),
+    .port_request      (request_word[319:160]),
+    .port_grant        (grant[7:4]),
+    .response_valid    (pipe_response_valid[1]),
+    .response_port     (pipe_response_port[1]),
+    .response_word     (pipe_response_word[1]),
+    .status_bus        (status_bus),
+    .engine_base       (engine_base),
+    .my_group          (my_group),
+    .my_router         (my_router),
+    .terminal_base     (terminal_base),
+    .global_mask       (global_mask),
+    .nonmin_bias       (nonmin_bias),
+    .random_hops       (random_hops),
+    .seed              (seed),
+    .seed_load         (seed_load),
+    .table_request     (table_request),
+    .table_write       (table_write),
+    .table_local       (table_local),
+    .table_sweep       (table_sweep),
+    .table_address     (table_address),
+    .table_write_data  (table_write_data),
+    .table_read_data   (pipe_table_read_data[1]),
+    .parity_error      (pipe_parity_error[1])
   );
 
   rce_pipe #(
     .NONMIN_CANDIDATES (NONMIN_CANDIDATES),
     .PIPE              (2)
   ) u_pipe2 (
-    .clk                   (clk),
-    .rst                   (reset),
-    .scan_en               (scan_en),
-    .test_mode             (test_mode),
-    .port_valid            (request_valid[11:8]),
-    .port_request          (request_word[479:320]),
-    .port_grant            (grant[11:8]),
-    .response_valid        (pipe_response_valid[2]),
-    .response_port         (pipe_response_port[2]),
-    .response_word         (pipe_response_word[2]),
-    .status_bus            (status_bus),
-    .table_request         (table_request),
-    .table_write           (table_write),
-    .table_local           (table_local),
-    .table_sweep           (table_sweep),
-    .table_register        (table_register),
-    .table_address         (table_address),
-    .table_write_data      (table_write_data),
-    .table_read_data       (pipe_table_read_data[2]),
-    .parity_error          (pipe_parity_error[2]),
-    .register_read_address (8'h00),
-    .register_read_value   (pipe_read_value[2])
+    .clk               (clk),
+    .rst               (reset),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .port_valid        (request_valid[11:8]),
+    .port_request      (request_word[479:320]),
+    .port_grant        (grant[11:8]),
+    .response_valid    (pipe_response_valid[2]),
+    .response_port     (pipe_response_port[2]),
+    .response_word     (pipe_response_word[2]),
+    .status_bus        (status_bus),
+    .engine_base       (engine_base),
+    .my_group          (my_group),
+    .my_router         (my_router),
+    .terminal_base     (terminal_base),
+    .global_mask       (global_mask),
+    .nonmin_bias       (nonmin_bias),
+    .random_hops       (random_hops),
+    .seed              (seed),
+    .seed_load         (seed_load),
+    .table_request     (table_request),
+    .table_write       (table_write),
+    .table_local       (table_local),
+    .table_sweep       (table_sweep),
+    .table_address     (table_address),
+    .table_write_data  (table_write_data),
+    .table_read_data   (pipe_table_read_data[2]),
+    .parity_error      (pipe_parity_error[2])
   );
 
   rce_pipe #(
     .NONMIN_CANDIDATES (NONMIN_CANDIDATES),
     .PIPE              (3)
   ) u_pipe3 (
-    .clk                   (clk),
-    .rst                   (reset),
-    .scan_en               (scan_en),
-    .test_mode             (test_mode),
-    .port_valid            (request_valid[15:12]),
-    .port_request          (request_word[639:480]),
-    .port_grant            (grant[15:12]),
-    .response_valid        (pipe_response_valid[3]),
-    .response_port         (pipe_response_port[3]),
-    .response_word         (pipe_response_word[3]),
-    .status_bus            (status_bus),
-    .table_request         (table_request),
-    .table_write           (table_write),
-    .table_local           (table_local),
-    .table_sweep           (table_sweep),
-    .table_register        (table_register),
-    .table_address         (table_address),
-    .table_write_data      (table_write_data),
-    .table_read_data       (pipe_table_read_data[3]),
-    .parity_error          (pipe_parity_error[3]),
-    .register_read_address (8'h00),
-    .register_read_value   (pipe_read_value[3])
+    .clk               (clk),
+    .rst               (reset),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .port_valid        (request_valid[15:12]),
+    .port_request      (request_word[639:480]),
+    .port_grant        (grant[15:12]),
+    .response_valid    (pipe_response_valid[3]),
+    .response_port     (pipe_response_port[3]),
+    .response_word     (pipe_response_word[3]),
+    .status_bus        (status_bus),
+    .engine_base       (engine_base),
+    .my_group          (my_group),
+    .my_router         (my_router),
+    .terminal_base     (terminal_base),
+    .global_mask       (global_mask),
+    .nonmin_bias       (nonmin_bias),
+    .random_hops       (random_hops),
+    .seed              (seed),
+    .seed_load         (seed_load),
+    .table_request     (table_request),
+    .table_write       (table_write),
+    .table_local       (table_local),
+    .table_sweep       (table_sweep),
+    .table_address     (table_address),
+    .table_write_data  (table_write_data),
+    .table_read_data   (pipe_table_read_data[3]),
+    .parity_error      (pipe_parity_error[3])
   );
 
 endmodule

@@ -20,18 +20,22 @@ module rce_config
 
   // Register fields
   output logic        request_enable_next,
+  output logic [1:0]  engine_base,
+  output logic [8:0]  my_group,
+  output logic [4:0]  my_router,
+  output logic [5:0]  terminal_base,
+  output logic [63:0] global_mask,
+  output logic [5:0]  nonmin_bias,
+  output logic [1:0]  random_hops,
+  output logic [31:0] seed,
+  output logic        seed_load,
   input  logic        parity_error,
-
-  // Read-back of the registers that the pipes copy
-  output logic [7:0]  copy_read_address,
-  input  logic [31:0] copy_read_value,
 
   // Table bus
   output logic        table_request,
   output logic        table_write,
   output logic        table_local,
   output logic        table_sweep,
-  output logic        table_register,
   output logic [8:0]  table_address,
   output logic [63:0] table_write_data,
   output logic [1:0]  table_pipe,
@@ -40,10 +44,7 @@ module rce_config
 
   // The commit lands register writes in cycle t+4 after the last word in
   // cycle t, later than the select of any lookup granted up to cycle t.
-  // The pipes' copies are written at the same edge, so their bus strobe
-  // leaves two steps earlier. Table read data returns three cycles after
-  // the request.
-  localparam logic [2:0] COPY_STEP   = 3'd0;
+  // Table read data returns three cycles after the request.
   localparam logic [2:0] COMMIT_STEP = 3'd2;
   localparam logic [2:0] RETURN_STEP = 3'd6;
 
@@ -77,7 +78,6 @@ module rce_config
   logic        result_ok;
   logic        executing;
   logic [2:0]  step;
-  logic        step_copy;
   logic        step_commit;
   logic        step_return;
   logic        commit;
@@ -85,7 +85,6 @@ module rce_config
   logic        table_read_operation;
   logic        table_commit;
   logic        register_write;
-  logic        copy_write;
   logic        register_read_sample;
   logic        table_read_sample;
   logic [31:0] register_value;
@@ -104,12 +103,25 @@ module rce_config
 
   // Registers
   logic        ctrl_write;
+  logic        engine_write;
+  logic        location_write;
+  logic        terminal_write;
+  logic        global_low_write;
+  logic        global_high_write;
+  logic        routing_write;
   logic        seed_write;
   logic        status_clear;
   logic        ctrl_clock;
+  logic        engine_clock;
+  logic        location_clock;
+  logic        terminal_clock;
+  logic        global_low_clock;
+  logic        global_high_clock;
+  logic        routing_clock;
   logic        seed_clock;
   logic        ctrl_enable;
-  logic [31:0] seed;
+  logic [31:0] global_low;
+  logic [31:0] global_high;
   logic        ctrl_enable_next;
   logic        parity_flag;
 
@@ -294,7 +306,6 @@ module rce_config
     end
   end
 
-  assign step_copy   = executing & (step == COPY_STEP);
   assign step_commit = executing & (step == COMMIT_STEP);
   assign step_return = executing & (step == RETURN_STEP);
 
@@ -305,7 +316,6 @@ module rce_config
   assign commit               = step_commit & result_ok;
   assign table_commit         = commit & table_operation;
   assign register_write       = commit & (opcode == OP_REG_WRITE);
-  assign copy_write           = step_copy & result_ok & (opcode == OP_REG_WRITE);
   assign register_read_sample = commit & (opcode == OP_REG_READ);
   assign table_read_sample    = step_return & table_read_operation;
 
@@ -377,6 +387,12 @@ module rce_config
 
   // Write strobes of checked addresses
   assign ctrl_write        = register_write & (address[7:0] == REG_CTRL);
+  assign engine_write      = register_write & (address[7:0] == REG_ENGINE);
+  assign location_write    = register_write & (address[7:0] == REG_LOCATION);
+  assign terminal_write    = register_write & (address[7:0] == REG_TERMINAL);
+  assign global_low_write  = register_write & (address[7:0] == REG_GLOBAL_LO);
+  assign global_high_write = register_write & (address[7:0] == REG_GLOBAL_HI);
+  assign routing_write     = register_write & (address[7:0] == REG_ROUTING);
   assign seed_write        = register_write & (address[7:0] == REG_SEED);
   assign status_clear      = register_write & (address[7:0] == REG_STATUS) & packet_low[1];
 
@@ -396,7 +412,108 @@ module rce_config
     end
   end
 
-  // SEED, kept here for read-back; the pipes reload their LFSRs from the bus
+  // ENGINE
+  rce_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_write | reset),
+    .test_enable (scan_en),
+    .gated_clock (engine_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
+    if (reset) begin
+      engine_base <= '0;
+    end else begin
+      engine_base <= packet_low[1:0];
+    end
+  end
+
+  // LOCATION
+  rce_clock_gate u_location_gate (
+    .clk         (clk),
+    .enable      (location_write | reset),
+    .test_enable (scan_en),
+    .gated_clock (location_clock)
+  );
+
+  always_ff @(posedge location_clock) begin
+    if (reset) begin
+      my_group  <= '0;
+      my_router <= '0;
+    end else begin
+      my_group  <= packet_low[8:0];
+      my_router <= packet_low[20:16];
+    end
+  end
+
+  // TERMINAL
+  rce_clock_gate u_terminal_gate (
+    .clk         (clk),
+    .enable      (terminal_write | reset),
+    .test_enable (scan_en),
+    .gated_clock (terminal_clock)
+  );
+
+  always_ff @(posedge terminal_clock) begin
+    if (reset) begin
+      terminal_base <= '0;
+    end else begin
+      terminal_base <= packet_low[5:0];
+    end
+  end
+
+  // GLOBAL_LO and GLOBAL_HI
+  rce_clock_gate u_global_low_gate (
+    .clk         (clk),
+    .enable      (global_low_write | reset),
+    .test_enable (scan_en),
+    .gated_clock (global_low_clock)
+  );
+
+  always_ff @(posedge global_low_clock) begin
+    if (reset) begin
+      global_low <= '0;
+    end else begin
+      global_low <= packet_low;
+    end
+  end
+
+  rce_clock_gate u_global_high_gate (
+    .clk         (clk),
+    .enable      (global_high_write | reset),
+    .test_enable (scan_en),
+    .gated_clock (global_high_clock)
+  );
+
+  always_ff @(posedge global_high_clock) begin
+    if (reset) begin
+      global_high <= '0;
+    end else begin
+      global_high <= packet_low;
+    end
+  end
+
+  assign global_mask = {global_high, global_low};
+
+  // ROUTING
+  rce_clock_gate u_routing_gate (
+    .clk         (clk),
+    .enable      (routing_write | reset),
+    .test_enable (scan_en),
+    .gated_clock (routing_clock)
+  );
+
+  always_ff @(posedge routing_clock) begin
+    if (reset) begin
+      nonmin_bias <= '0;
+      random_hops <= '0;
+    end else begin
+      nonmin_bias <= packet_low[5:0];
+      random_hops <= packet_low[9:8];
+    end
+  end
+
+  // SEED
   rce_clock_gate u_seed_gate (
     .clk         (clk),
     .enable      (seed_write | reset),
@@ -412,25 +529,31 @@ module rce_config
     end
   end
 
-  // STATUS flag. A new parity error wins over a clear.
+  // STATUS flag and SEED reload. A new parity error wins over a clear.
   always_ff @(posedge clk) begin
     if (reset) begin
       parity_flag <= 1'b0;
+      seed_load   <= 1'b0;
     end else begin
       parity_flag <= parity_error | (parity_flag & ~status_clear);
+      seed_load   <= seed_write;
     end
   end
 
-  // Read mux. The copied registers are read from pipe 0's copy.
-  assign copy_read_address = address[7:0];
-
+  // Read mux
   always_comb begin
     case (address[7:0])
       REG_CTRL:      register_value = {31'd0, ctrl_enable};
       REG_STATUS:    register_value = {30'd0, parity_flag, sweep_done};
+      REG_ENGINE:    register_value = {30'd0, engine_base};
+      REG_LOCATION:  register_value = {11'd0, my_router, 7'd0, my_group};
+      REG_TERMINAL:  register_value = {26'd0, terminal_base};
+      REG_GLOBAL_LO: register_value = global_low;
+      REG_GLOBAL_HI: register_value = global_high;
+      REG_ROUTING:   register_value = {22'd0, random_hops, 2'd0, nonmin_bias};
       REG_SEED:      register_value = seed;
       REG_ID:        register_value = ENGINE_ID;
-      default:       register_value = copy_read_value;
+      default:       register_value = '0;
     endcase
   end
 
@@ -450,30 +573,25 @@ module rce_config
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sweep_active   <= 1'b1;
-      table_request  <= 1'b0;
-      table_write    <= 1'b0;
-      table_local    <= 1'b0;
-      table_sweep    <= 1'b0;
-      table_register <= 1'b0;
-      table_address  <= '1;
+      sweep_active  <= 1'b1;
+      table_request <= 1'b0;
+      table_write   <= 1'b0;
+      table_local   <= 1'b0;
+      table_sweep   <= 1'b0;
+      table_address <= '1;
     end else if (sweep_active) begin
-      sweep_active   <= (sweep_next_address != 8'hFF);
-      table_request  <= 1'b1;
-      table_write    <= 1'b1;
-      table_local    <= 1'b0;
-      table_sweep    <= 1'b1;
-      table_register <= 1'b0;
-      table_address  <= {1'b0, sweep_next_address};
+      sweep_active  <= (sweep_next_address != 8'hFF);
+      table_request <= 1'b1;
+      table_write   <= 1'b1;
+      table_local   <= 1'b0;
+      table_sweep   <= 1'b1;
+      table_address <= {1'b0, sweep_next_address};
     end else begin
-      table_request  <= table_commit;
-      table_sweep    <= 1'b0;
-      table_register <= copy_write;
+      table_request <= table_commit;
+      table_sweep   <= 1'b0;
       if (table_commit) begin
-        table_write <= (opcode == OP_ROUTE_WRITE) | (opcode == OP_LOCAL_WRITE);
-        table_local <= (opcode == OP_LOCAL_WRITE) | (opcode == OP_LOCAL_READ);
-      end
-      if (table_commit | copy_write) begin
+        table_write   <= (opcode == OP_ROUTE_WRITE) | (opcode == OP_LOCAL_WRITE);
+        table_local   <= (opcode == OP_LOCAL_WRITE) | (opcode == OP_LOCAL_READ);
         table_address <= address[8:0];
       end
     end

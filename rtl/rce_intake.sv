@@ -16,7 +16,6 @@ module rce_intake
   input  logic                      table_write,
   input  logic                      table_local,
   input  logic                      table_sweep,
-  input  logic                      table_register,
   input  logic [8:0]                table_address,
   input  logic [63:0]               table_write_data,
 
@@ -30,9 +29,6 @@ module rce_intake
   output logic                      read_pending,
   output logic                      read_local,
   output logic [4:0]                read_router,
-  output logic                      register_write,
-  output logic [7:0]                register_address,
-  output logic [31:0]               register_data,
 
   output logic                      lookup_valid,
   output logic [1:0]                lookup_port,
@@ -49,7 +45,6 @@ module rce_intake
   logic                bus_write;
   logic                bus_local;
   logic                bus_sweep;
-  logic                bus_register;
   logic                bus_clock;
   logic [8:0]          bus_address;
   logic [63:0]         bus_write_data;
@@ -74,24 +69,22 @@ module rce_intake
   // Table bus register
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_request  <= 1'b0;
-      bus_write    <= 1'b0;
-      bus_local    <= 1'b0;
-      bus_sweep    <= 1'b0;
-      bus_register <= 1'b0;
+      bus_request <= 1'b0;
+      bus_write   <= 1'b0;
+      bus_local   <= 1'b0;
+      bus_sweep   <= 1'b0;
     end
     else begin
-      bus_request  <= table_request;
-      bus_write    <= table_write;
-      bus_local    <= table_local;
-      bus_sweep    <= table_sweep;
-      bus_register <= table_register;
+      bus_request <= table_request;
+      bus_write   <= table_write;
+      bus_local   <= table_local;
+      bus_sweep   <= table_sweep;
     end
   end
 
   rce_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (table_request | table_sweep | table_register),
+    .enable      (table_request | table_sweep),
     .test_enable (scan_en),
     .gated_clock (bus_clock)
   );
@@ -149,11 +142,6 @@ module rce_intake
   assign local_write      = bus_request & bus_local & bus_write;
   assign local_address    = bus_address[4:0];
   assign local_write_data = bus_write_data[LOCAL_BITS-1:0];
-
-  // Register write for the pipe's configuration copy
-  assign register_write   = bus_register;
-  assign register_address = bus_address[7:0];
-  assign register_data    = bus_write_data[31:0];
 
   // Pending table reads
   always_ff @(posedge clk) begin

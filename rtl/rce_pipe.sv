@@ -18,17 +18,23 @@ module rce_pipe
   output logic [1:0]   response_port,
   output logic [15:0]  response_word,
   input  logic [319:0] status_bus,
+  input  logic [1:0]   engine_base,
+  input  logic [8:0]   my_group,
+  input  logic [4:0]   my_router,
+  input  logic [5:0]   terminal_base,
+  input  logic [63:0]  global_mask,
+  input  logic [5:0]   nonmin_bias,
+  input  logic [1:0]   random_hops,
+  input  logic [31:0]  seed,
+  input  logic         seed_load,
   input  logic         table_request,
   input  logic         table_write,
   input  logic         table_local,
   input  logic         table_sweep,
-  input  logic         table_register,
   input  logic [8:0]   table_address,
   input  logic [63:0]  table_write_data,
   output logic [63:0]  table_read_data,
-  output logic         parity_error,
-  input  logic [7:0]   register_read_address,
-  output logic [31:0]  register_read_value
+  output logic         parity_error
 );
 
   localparam int SLOTS      = MINIMAL_EXITS + NONMIN_CANDIDATES;
@@ -47,19 +53,6 @@ module rce_pipe
   logic                                    read_local;
   logic [4:0]                              read_router;
   logic [LOCAL_BITS-1:0]                   local_read_data;
-  // Configuration copy
-  logic                                    register_write;
-  logic [7:0]                              register_address;
-  logic [31:0]                             register_data;
-  logic [1:0]                              engine_base;
-  logic [8:0]                              my_group;
-  logic [4:0]                              my_router;
-  logic [5:0]                              terminal_base;
-  logic [63:0]                             global_mask;
-  logic [5:0]                              nonmin_bias;
-  logic [1:0]                              random_hops;
-  logic [31:0]                             seed;
-  logic                                    seed_load;
 
   // Table stage
   logic                                    lookup_valid;
@@ -116,7 +109,6 @@ module rce_pipe
     .table_write         (table_write),
     .table_local         (table_local),
     .table_sweep         (table_sweep),
-    .table_register      (table_register),
     .table_address       (table_address),
     .table_write_data    (table_write_data),
     .bank_enable         (bank_enable),
@@ -129,9 +121,6 @@ module rce_pipe
     .read_pending        (read_pending),
     .read_local          (read_local),
     .read_router         (read_router),
-    .register_write      (register_write),
-    .register_address    (register_address),
-    .register_data       (register_data),
     .lookup_valid        (lookup_valid),
     .lookup_port         (lookup_port),
     .lookup_dst_group    (lookup_dst_group),
@@ -141,27 +130,6 @@ module rce_pipe
     .lookup_reroute      (lookup_reroute),
     .lookup_dead_port    (lookup_dead_port),
     .lookup_tag          (lookup_tag)
-  );
-
-  // Configuration copy
-  rce_pipe_config u_config (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .register_write   (register_write),
-    .register_address (register_address),
-    .register_data    (register_data),
-    .engine_base      (engine_base),
-    .my_group         (my_group),
-    .my_router        (my_router),
-    .terminal_base    (terminal_base),
-    .global_mask      (global_mask),
-    .nonmin_bias      (nonmin_bias),
-    .random_hops      (random_hops),
-    .seed             (seed),
-    .seed_load        (seed_load),
-    .read_address     (register_read_address),
-    .read_value       (register_read_value)
   );
 
   // Tables

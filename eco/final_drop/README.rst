@@ -47,20 +47,18 @@ has no score, so the select stage leaves it out of the score compare and
 unordered lookups route as in the base revision. From 3 candidates on,
 the first draw runs the scan as above. The build uses 6.
 
-The down latch is a 64-bit register, of which each pipe keeps its own copy
-(Block Specification, section 2.5), and reads of DOWN_LO and DOWN_HI
-return pipe 0's copy. Each cycle every copy is set from the alive bits of
-the status bus, which hold the status of the previous cycle, and from the
-dead port of every pipe's lookup in the table stage with ``reroute`` set,
-which was granted in the previous cycle. A
+The down latch is a 64-bit register in the configuration unit. Each cycle it
+is set from the alive bits of the status bus, which hold the status of the
+previous cycle, and from the dead port of every pipe's lookup in the table
+stage with ``reroute`` set, which was granted in the previous cycle. A
 lookup granted in cycle ``g`` therefore finds in the latch in cycle ``g+1``
 exactly the events of the cycles before ``g``. A write of DOWN_LO or DOWN_HI
 whose data word is accepted in cycle ``t`` clears its bits at the edge that
 ends cycle ``t+6``, which is a clear taking effect in cycle ``t+5`` in the
-terms of the datasheet. The clear reaches each copy over the table bus. A setting event of that cycle is merged at the same
+terms of the datasheet. A setting event of that cycle is merged at the same
 edge, so it wins over the clear.
 
-In its table stage each pipe masks its copy of the latch to zero unless the lookup is
+In its table stage each pipe masks the latch to zero unless the lookup is
 ordered and in another group, and the gather stage takes the result in two
 places. A new 64-bit register removes down ports from the alive gather of
 the table slots, and the existing draw mask register folds them into the
@@ -84,10 +82,9 @@ Select      None                                    Hash choice of the minimal e
 ==========  ======================================  =============================================
 
 Each pipe gains 71 registers and one clock gate for the start registers,
-284 registers in all. Each pipe's configuration copy gains the 64-bit latch
-and two 3-bit delay lines for the clears of DOWN_LO and DOWN_HI, 70
-registers and 280 in all, and takes the four pipes' reroute events. The
-decoder maps the two registers and returns the new ID. At 2 candidates each pipe has no clock gate for the
+284 registers in all. The configuration unit gains the 64-bit latch and two
+3-bit delay lines for the clears of DOWN_LO and DOWN_HI, 70 registers, and
+returns the new ID. At 2 candidates each pipe has no clock gate for the
 start registers and gains 29 registers more: the finder's 22 start
 registers and the scan slot's usable bit and port in the select stage.
 

@@ -3,70 +3,120 @@
 # -----------------------------------------------------------------------------
 --- a/rtl/rce.sv
 +++ b/rtl/rce.sv
-@@ -59,6 +59,8 @@
-   logic [PIPES-1:0][63:0]              pipe_table_read_data;
-   logic [PIPES-1:0]                    pipe_parity_error;
-   logic [PIPES-1:0][31:0]              pipe_read_value;
+@@ -44,6 +44,12 @@
+   logic                                seed_load;
+   logic                                parity_error;
+ 
++  // Down latch
++  logic [SWITCH_PORTS-1:0]             port_alive;
++  logic [SWITCH_PORTS-1:0]             down_ports;
 +  logic [PIPES-1:0]                    pipe_reroute_valid;
 +  logic [PIPES*PORT_BITS-1:0]          pipe_reroute_port;
++
+   // Table bus
+   logic                                table_request;
+   logic                                table_write;
+@@ -107,6 +113,10 @@
+     .seed                (seed),
+     .seed_load           (seed_load),
+     .parity_error        (parity_error),
++    .port_alive          (port_alive),
++    .reroute_valid       (pipe_reroute_valid),
++    .reroute_port        (pipe_reroute_port),
++    .down_ports          (down_ports),
+     .table_request       (table_request),
+     .table_write         (table_write),
+     .table_local         (table_local),
+@@ -121,6 +131,10 @@
+   assign table_read_data = pipe_table_read_data[table_pipe];
+   assign parity_error    = |pipe_parity_error;
  
-   // Scan chains are stitched in the layout
-   assign scan_out = '0;
-@@ -173,7 +175,11 @@
-     .table_read_data       (pipe_table_read_data[0]),
-     .parity_error          (pipe_parity_error[0]),
-     .register_read_address (copy_read_address),
--    .register_read_value   (pipe_read_value[0])
-+    .register_read_value   (pipe_read_value[0]),
-+    .reroute_valid         (pipe_reroute_valid[0]),
-+    .reroute_port          (pipe_reroute_port[5:0]),
-+    .event_valid           (pipe_reroute_valid),
-+    .event_port            (pipe_reroute_port)
++  for (genvar j = 0; j < SWITCH_PORTS; j++) begin : g_port_alive
++    assign port_alive[j] = status_bus[STATUS_BITS*j + STATUS_ALIVE];
++  end
++
+   // ---------------------------------------------------------------------------
+   // Ports
+   // ---------------------------------------------------------------------------
+@@ -186,7 +200,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[0]),
+-    .parity_error      (pipe_parity_error[0])
++    .parity_error      (pipe_parity_error[0]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[0]),
++    .reroute_port      (pipe_reroute_port[5:0])
    );
  
    rce_pipe #(
-@@ -201,7 +207,11 @@
-     .table_read_data       (pipe_table_read_data[1]),
-     .parity_error          (pipe_parity_error[1]),
-     .register_read_address (8'h00),
--    .register_read_value   (pipe_read_value[1])
-+    .register_read_value   (pipe_read_value[1]),
-+    .reroute_valid         (pipe_reroute_valid[1]),
-+    .reroute_port          (pipe_reroute_port[11:6]),
-+    .event_valid           (pipe_reroute_valid),
-+    .event_port            (pipe_reroute_port)
+@@ -220,7 +237,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[1]),
+-    .parity_error      (pipe_parity_error[1])
++    .parity_error      (pipe_parity_error[1]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[1]),
++    .reroute_port      (pipe_reroute_port[11:6])
    );
  
    rce_pipe #(
-@@ -229,7 +239,11 @@
-     .table_read_data       (pipe_table_read_data[2]),
-     .parity_error          (pipe_parity_error[2]),
-     .register_read_address (8'h00),
--    .register_read_value   (pipe_read_value[2])
-+    .register_read_value   (pipe_read_value[2]),
-+    .reroute_valid         (pipe_reroute_valid[2]),
-+    .reroute_port          (pipe_reroute_port[17:12]),
-+    .event_valid           (pipe_reroute_valid),
-+    .event_port            (pipe_reroute_port)
+@@ -254,7 +274,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[2]),
+-    .parity_error      (pipe_parity_error[2])
++    .parity_error      (pipe_parity_error[2]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[2]),
++    .reroute_port      (pipe_reroute_port[17:12])
    );
  
    rce_pipe #(
-@@ -257,7 +271,11 @@
-     .table_read_data       (pipe_table_read_data[3]),
-     .parity_error          (pipe_parity_error[3]),
-     .register_read_address (8'h00),
--    .register_read_value   (pipe_read_value[3])
-+    .register_read_value   (pipe_read_value[3]),
-+    .reroute_valid         (pipe_reroute_valid[3]),
-+    .reroute_port          (pipe_reroute_port[23:18]),
-+    .event_valid           (pipe_reroute_valid),
-+    .event_port            (pipe_reroute_port)
+@@ -288,7 +311,10 @@
+     .table_address     (table_address),
+     .table_write_data  (table_write_data),
+     .table_read_data   (pipe_table_read_data[3]),
+-    .parity_error      (pipe_parity_error[3])
++    .parity_error      (pipe_parity_error[3]),
++    .down_ports        (down_ports),
++    .reroute_valid     (pipe_reroute_valid[3]),
++    .reroute_port      (pipe_reroute_port[23:18])
    );
  
  endmodule
 --- a/rtl/rce_config.sv
 +++ b/rtl/rce_config.sv
-@@ -228,6 +228,8 @@
+@@ -31,6 +31,12 @@
+   output logic        seed_load,
+   input  logic        parity_error,
+ 
++  // Down latch
++  input  logic [63:0] port_alive,
++  input  logic [3:0]  reroute_valid,
++  input  logic [23:0] reroute_port,
++  output logic [63:0] down_ports,
++
+   // Table bus
+   output logic        table_request,
+   output logic        table_write,
+@@ -125,6 +131,14 @@
+   logic        ctrl_enable_next;
+   logic        parity_flag;
+ 
++  // Down latch
++  logic        down_low_write;
++  logic        down_high_write;
++  logic [2:0]  low_clear_pending;
++  logic [2:0]  high_clear_pending;
++  logic [63:0] down_clear;
++  logic [63:0] down_set;
++
+   // Sweep
+   logic        sweep_active;
+   logic [7:0]  sweep_next_address;
+@@ -240,6 +254,8 @@
        {8'h00, REG_GLOBAL_HI},
        {8'h00, REG_ROUTING},
        {8'h00, REG_SEED},
@@ -75,9 +125,70 @@
        {8'h00, REG_ID}: register_mapped = 1'b1;
        default:         register_mapped = 1'b0;
      endcase
+@@ -395,6 +411,8 @@
+   assign routing_write     = register_write & (address[7:0] == REG_ROUTING);
+   assign seed_write        = register_write & (address[7:0] == REG_SEED);
+   assign status_clear      = register_write & (address[7:0] == REG_STATUS) & packet_low[1];
++  assign down_low_write    = register_write & (address[7:0] == REG_DOWN_LO);
++  assign down_high_write   = register_write & (address[7:0] == REG_DOWN_HI);
+ 
+   // CTRL
+   rce_clock_gate u_ctrl_gate (
+@@ -540,6 +558,42 @@
+     end
+   end
+ 
++  // DOWN_LO and DOWN_HI
++  // A clear is applied three cycles after the commit, in cycle t+6 of a write
++  // whose data word came in cycle t, so that it takes effect inside the
++  // register-write window. packet_low still holds the mask in that cycle,
++  // because the next packet's data word comes in cycle t+6 at the earliest.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      low_clear_pending  <= '0;
++      high_clear_pending <= '0;
++    end else begin
++      low_clear_pending  <= {low_clear_pending[1:0], down_low_write};
++      high_clear_pending <= {high_clear_pending[1:0], down_high_write};
++    end
++  end
++
++  assign down_clear = {high_clear_pending[2] ? packet_low : 32'd0, low_clear_pending[2] ? packet_low : 32'd0};
++
++  // Ports dead in the status, and the dead port of every granted re-issue.
++  // Both come a cycle after their event, so a lookup sees in its table
++  // stage exactly the events of the cycles before its grant.
++  always_comb begin
++    down_set = ~port_alive;
++    for (int pipe = 0; pipe < PIPES; pipe++) begin
++      down_set = down_set | (reroute_valid[pipe] ? 64'd1 << reroute_port[PORT_BITS*pipe +: PORT_BITS] : 64'd0);
++    end
++  end
++
++  // A port set in the cycle of a clear stays down.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      down_ports <= '0;
++    end else begin
++      down_ports <= down_set | (down_ports & ~down_clear);
++    end
++  end
++
+   // Read mux
+   always_comb begin
+     case (address[7:0])
+@@ -552,6 +606,8 @@
+       REG_GLOBAL_HI: register_value = global_high;
+       REG_ROUTING:   register_value = {22'd0, random_hops, 2'd0, nonmin_bias};
+       REG_SEED:      register_value = seed;
++      REG_DOWN_LO:   register_value = down_ports[31:0];
++      REG_DOWN_HI:   register_value = down_ports[63:32];
+       REG_ID:        register_value = ENGINE_ID;
+       default:       register_value = '0;
+     endcase
 --- a/rtl/rce_intake.sv
 +++ b/rtl/rce_intake.sv
-@@ -40,6 +40,7 @@
+@@ -36,6 +36,7 @@
    output logic [4:0]                lookup_dst_router,
    output logic [3:0]                lookup_dst_endpoint,
    output logic [1:0]                lookup_cur_vc,
@@ -85,7 +196,7 @@
    output logic                      lookup_reroute,
    output logic [PORT_BITS-1:0]      lookup_dead_port,
    output logic [7:0]                lookup_tag
-@@ -176,6 +177,7 @@
+@@ -164,6 +165,7 @@
      lookup_dst_router   <= request[REQ_DST_ROUTER_LSB +: 5];
      lookup_dst_endpoint <= request[REQ_DST_ENDPOINT_LSB +: 4];
      lookup_cur_vc       <= request[REQ_CUR_VC_LSB +: 2];
@@ -95,16 +206,15 @@
      lookup_tag          <= request[REQ_TAG_LSB +: 8];
 --- a/rtl/rce_pipe.sv
 +++ b/rtl/rce_pipe.sv
-@@ -28,12 +28,16 @@
+@@ -34,12 +34,15 @@
+   input  logic [8:0]   table_address,
+   input  logic [63:0]  table_write_data,
    output logic [63:0]  table_read_data,
-   output logic         parity_error,
-   input  logic [7:0]   register_read_address,
--  output logic [31:0]  register_read_value
-+  output logic [31:0]  register_read_value,
+-  output logic         parity_error
++  output logic         parity_error,
++  input  logic [63:0]  down_ports,
 +  output logic         reroute_valid,
-+  output logic [5:0]   reroute_port,
-+  input  logic [3:0]   event_valid,
-+  input  logic [23:0]  event_port
++  output logic [5:0]   reroute_port
  );
  
 -  localparam int SLOTS      = MINIMAL_EXITS + NONMIN_CANDIDATES;
@@ -114,16 +224,7 @@
  
    // Table port
    logic [1:0]                              bank_enable;
-@@ -60,6 +64,8 @@
-   logic [1:0]                              random_hops;
-   logic [31:0]                             seed;
-   logic                                    seed_load;
-+  logic [SWITCH_PORTS-1:0]                 port_alive;
-+  logic [SWITCH_PORTS-1:0]                 down_ports;
- 
-   // Table stage
-   logic                                    lookup_valid;
-@@ -68,14 +74,26 @@
+@@ -61,14 +64,26 @@
    logic [4:0]                              lookup_dst_router;
    logic [3:0]                              lookup_dst_endpoint;
    logic [1:0]                              lookup_cur_vc;
@@ -150,7 +251,7 @@
    logic                                    gather_reroute;
    logic [PORT_BITS-1:0]                    gather_dead_port;
    logic [7:0]                              gather_tag;
-@@ -93,6 +111,8 @@
+@@ -86,6 +101,8 @@
    logic                                    select_valid;
    logic [1:0]                              select_port;
    logic [1:0]                              select_cur_vc;
@@ -159,7 +260,7 @@
    logic [7:0]                              select_tag;
    logic                                    select_in_group;
    logic                                    select_source;
-@@ -138,11 +158,17 @@
+@@ -127,6 +144,7 @@
      .lookup_dst_router   (lookup_dst_router),
      .lookup_dst_endpoint (lookup_dst_endpoint),
      .lookup_cur_vc       (lookup_cur_vc),
@@ -167,28 +268,7 @@
      .lookup_reroute      (lookup_reroute),
      .lookup_dead_port    (lookup_dead_port),
      .lookup_tag          (lookup_tag)
-   );
- 
-+  // Alive bits of the status bus, for the down latch
-+  for (genvar j = 0; j < SWITCH_PORTS; j++) begin : g_port_alive
-+    assign port_alive[j] = status_bus[STATUS_BITS*j + STATUS_ALIVE];
-+  end
-+
-   // Configuration copy
-   rce_pipe_config u_config (
-     .clk              (clk),
-@@ -160,6 +186,10 @@
-     .random_hops      (random_hops),
-     .seed             (seed),
-     .seed_load        (seed_load),
-+    .port_alive       (port_alive),
-+    .event_valid      (event_valid),
-+    .event_port       (event_port),
-+    .down_ports       (down_ports),
-     .read_address     (register_read_address),
-     .read_value       (register_read_value)
-   );
-@@ -199,6 +229,29 @@
+@@ -167,6 +185,29 @@
      .candidate_port      (candidate_port)
    );
  
@@ -218,7 +298,7 @@
    // Request in the table stage
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -212,10 +265,12 @@
+@@ -180,10 +221,12 @@
    always_ff @(posedge clk) begin
      gather_port      <= lookup_port;
      gather_cur_vc    <= lookup_cur_vc;
@@ -232,7 +312,7 @@
    end
  
    // Random exits
-@@ -229,6 +284,8 @@
+@@ -197,6 +240,8 @@
      .seed       (seed),
      .seed_load  (seed_load),
      .step       (gather_valid),
@@ -241,7 +321,7 @@
      .qualify    (qualify),
      .cost_plane (cost_plane),
      .draw_found (draw_found),
-@@ -253,9 +310,12 @@
+@@ -221,9 +266,12 @@
      .intake_port      (lookup_port),
      .intake_reroute   (lookup_reroute),
      .intake_dead_port (lookup_dead_port),
@@ -254,7 +334,7 @@
      .lookup_reroute   (gather_reroute),
      .lookup_dead_port (gather_dead_port),
      .lookup_tag       (gather_tag),
-@@ -271,6 +331,8 @@
+@@ -239,6 +287,8 @@
      .select_valid     (select_valid),
      .select_port      (select_port),
      .select_cur_vc    (select_cur_vc),
@@ -263,7 +343,7 @@
      .select_tag       (select_tag),
      .select_in_group  (select_in_group),
      .select_source    (select_source),
-@@ -293,6 +355,8 @@
+@@ -261,6 +311,8 @@
      .select_valid     (select_valid),
      .select_port      (select_port),
      .select_cur_vc    (select_cur_vc),
@@ -272,7 +352,7 @@
      .select_tag       (select_tag),
      .select_source    (select_source),
      .select_usable    (select_usable),
-@@ -312,6 +376,7 @@
+@@ -280,6 +332,7 @@
      .rst             (rst),
      .select_valid    (select_valid),
      .select_in_group (select_in_group),
@@ -280,97 +360,6 @@
      .select_cur_vc   (select_cur_vc),
      .route_found     (route_found),
      .chosen_global   (chosen_global),
---- a/rtl/rce_pipe_config.sv
-+++ b/rtl/rce_pipe_config.sv
-@@ -24,6 +24,12 @@
-   output logic [31:0] seed,
-   output logic        seed_load,
- 
-+  // Down latch
-+  input  logic [63:0] port_alive,
-+  input  logic [3:0]  event_valid,
-+  input  logic [23:0] event_port,
-+  output logic [63:0] down_ports,
-+
-   // Read-back
-   input  logic [7:0]  read_address,
-   output logic [31:0] read_value
-@@ -44,6 +50,12 @@
-   logic        routing_clock;
-   logic [31:0] global_low;
-   logic [31:0] global_high;
-+  logic        down_low_write;
-+  logic        down_high_write;
-+  logic [2:0]  low_clear_pending;
-+  logic [2:0]  high_clear_pending;
-+  logic [63:0] down_clear;
-+  logic [63:0] down_set;
- 
-   // Write strobes
-   assign engine_write      = register_write & (register_address == REG_ENGINE);
-@@ -53,6 +65,8 @@
-   assign global_high_write = register_write & (register_address == REG_GLOBAL_HI);
-   assign routing_write     = register_write & (register_address == REG_ROUTING);
-   assign seed_write        = register_write & (register_address == REG_SEED);
-+  assign down_low_write    = register_write & (register_address == REG_DOWN_LO);
-+  assign down_high_write   = register_write & (register_address == REG_DOWN_HI);
- 
-   // ENGINE
-   rce_clock_gate u_engine_gate (
-@@ -169,6 +183,44 @@
- 
-   assign seed = register_data;
- 
-+  // DOWN_LO and DOWN_HI
-+  // A clear is applied three cycles after the write strobe, in cycle t+6 of
-+  // a write whose data word came in cycle t, so that it takes effect inside
-+  // the register-write window. The bus data register still holds the mask
-+  // then, because the next packet's word reaches it at the edge that ends
-+  // cycle t+8 at the earliest.
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      low_clear_pending  <= '0;
-+      high_clear_pending <= '0;
-+    end else begin
-+      low_clear_pending  <= {low_clear_pending[1:0], down_low_write};
-+      high_clear_pending <= {high_clear_pending[1:0], down_high_write};
-+    end
-+  end
-+
-+  assign down_clear = {high_clear_pending[2] ? register_data : 32'd0, low_clear_pending[2] ? register_data : 32'd0};
-+
-+  // Ports dead in the status, and the dead port of every pipe's granted
-+  // re-issue. Both come a cycle after their event, so a lookup sees in its
-+  // table stage exactly the events of the cycles before its grant. Every
-+  // pipe takes the same events, so the four copies stay equal.
-+  always_comb begin
-+    down_set = ~port_alive;
-+    for (int pipe = 0; pipe < PIPES; pipe++) begin
-+      down_set = down_set | (event_valid[pipe] ? 64'd1 << event_port[PORT_BITS*pipe +: PORT_BITS] : 64'd0);
-+    end
-+  end
-+
-+  // A port set in the cycle of a clear stays down.
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      down_ports <= '0;
-+    end else begin
-+      down_ports <= down_set | (down_ports & ~down_clear);
-+    end
-+  end
-+
-   // Read-back, used in pipe 0 only
-   always_comb begin
-     case (read_address)
-@@ -178,6 +230,8 @@
-       REG_GLOBAL_LO: read_value = global_low;
-       REG_GLOBAL_HI: read_value = global_high;
-       REG_ROUTING:   read_value = {22'd0, random_hops, 2'd0, nonmin_bias};
-+      REG_DOWN_LO:   read_value = down_ports[31:0];
-+      REG_DOWN_HI:   read_value = down_ports[63:32];
-       default:       read_value = '0;
-     endcase
-   end
 --- a/rtl/rce_pkg.sv
 +++ b/rtl/rce_pkg.sv
 @@ -83,10 +83,12 @@
