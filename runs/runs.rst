@@ -257,3 +257,51 @@ placer's final figure unless global route is named.
      - not kept
      - not kept
      - not kept
+   * - ``revision_1_1`` (first attempt)
+     - 20e102d and d16e09e, both revisions
+     - global route
+     - +30.4 base, +18.7 final drop (global route, SS)
+     - 0
+     - +2.1 base, +0.9 final drop (global route, FF)
+     - base 4, final drop 39 gcells at global route
+     - not routed
+     - 48,280 and 51,288
+     - not kept
+     - 45.0% and 48.4%
+     - not kept
+   * - ``revision_1_1`` (variants)
+     - d16e09e, scratch copy of the flow, four variants
+     - global route
+     - -17.0 to +31.2 (global route, SS)
+     - not judged
+     - not judged
+     - base 3 to 1145, final drop 13 to 2699 gcells at global route
+     - not routed
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - ``release`` 1.0.1 (base)
+     - a171233, fresh clone, ``make signoff``, then ``--release``
+     - GDS, whole sign-off with release bars: PASS, own checks pass
+     - +18.9 (sign-off, func SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 1 track at global route (reported)
+     - 0
+     - 45,084
+     - 6,023.4
+     - 43.6% (50.6% routed)
+     - 4.2%
+   * - ``release`` 1.0.1 (final drop)
+     - a171233, fresh clone, ``make signoff``, then ``--release``
+     - GDS, whole sign-off with release bars: PASS, own checks pass
+     - +27.3 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 763 gcells at global route (reported)
+     - 0
+     - 48,673
+     - 6,493.5
+     - 46.4% (54.6% routed)
+     - 4.4%

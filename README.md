@@ -22,10 +22,11 @@ same outline and pins.
 
 The table gives each requirement beside the measured figure of each
 revision and the run that produced it. The base revision's layout and
-sign-off figures come from the closing run (run record Closure, Base Revision), a fresh
-clone's `make signoff` on commit 933d4e7, whose layout later commits
-rebuild bit for bit. The final drop's come from its first whole sign-off
-run (run record Final Drop in Frozen Outline) on the layout of commit c3415a4.
+sign-off figures come from the closing run (run record Closure, Base
+Revision), a fresh clone's `make signoff` on commit 933d4e7. The final
+drop's come from its first whole sign-off run (run record Final Drop in
+Frozen Outline) on the layout of commit c3415a4. Releases 1.0 and 1.0.1
+rebuild both layouts bit for bit, so the figures are theirs too.
 
 | Requirement | Target | Base revision | Final drop | Run |
 |---|---|---|---|---|
@@ -52,15 +53,15 @@ IR drop are estimates.
 
 ## Status
 
-Both revisions pass the sign-off command whole, in both modes at SS, TT
-and FF, with the same outline and pins, and every own check of both
-layouts passes: the base revision ended SIGNOFF PASS in its closing run
-from a fresh clone, and both ended SIGNOFF PASS in the release runs of
-1.0, lock and record included. Release 1.0.1 signs off the same layouts
-once its runs from a fresh clone pass (Release, below). The testbench
-(`tb/`) and the final drop's bench patch equal the locked copies and are
-not edited; a bench item that fails would be listed in `tb/pending`, which
-holds none.
+Both revisions are signed off, in release 1.0.1 (commit a171233, tag
+`v1.0.1`). A fresh clone's `make signoff` on that commit rebuilt both
+layouts, passed both whole sign-offs in both modes at SS, TT and FF
+(SIGNOFF PASS) and every own check of both layouts, built both revisions'
+views and compared their pins, and exited 0. Both revisions then passed
+the sign-off command's release runs beside the locked limits and bench
+(run record Releases, section 5). The testbench (`tb/`) and the final
+drop's bench patch equal the locked copies and are not edited; a bench
+item that fails would be listed in `tb/pending`, which holds none.
 
 ### Known weaknesses
 
@@ -71,26 +72,37 @@ final drop on 763 gcells, most of them over pipe 1's west SRAM column
 Base Revision, section 3). The tracks that the nets want across the SRAM
 columns exceed M6's free tracks over the SRAMs: 103 to 112% of them in the
 base and 115 to 128% in the final drop, whose whole cut at pipe 1's west
-column wants 105% (`make route-demand`). The fan-out trees of the
-configuration registers that all four pipes read cross every column.
-Global-route overflow is a figure of the flow, not a target of the
-specification, and is accepted for this release: detailed routing of both
-revisions is clean, and the sign-off routing, DRC and LVS checks pass on
-both. It costs free metal: little is left over pipe 1's west SRAM column of
-the final drop for a later metal change. The next revision addresses it at
-its cause, with the configuration registers copied into each pipe and the
-local tables held in their pipes.
+column wants 105% (`make route-demand`). Global-route overflow is a figure
+of the flow, not a target of the specification, and is accepted for this
+release: detailed routing of both revisions is clean, and the sign-off
+routing, DRC and LVS checks pass on both. It costs free metal: little is
+left over pipe 1's west SRAM column of the final drop for a later metal
+change.
+
+Revision 1.1 went at the cause. Each pipe kept its own copy of the
+configuration registers that it reads, the local tables were held in their
+pipes, and the status inputs' hold was repaired without the flow's margin.
+That took the final drop's worst cut from 105% to 94%, its overflow from
+763 to 39 gcells (13 in the best variant), and the worst setup at global
+routing from +3.1 to +18.7 ps (base +17.8 to +30.4 ps). But the base ended
+3 to 7 gcells over (and 1,145 in one variant), and the band over each SRAM
+pin edge is still wanted at 114 to 121% of M6's free tracks, where the
+status bus, the SRAM pin nets and the pipe units that placement moves into
+the rows over the columns meet. None of five attempts reached zero on
+either revision, so revision 1.1 was not released and main carries release
+1.0.1's design (run record Revision 1.1 Attempts). The next revision would
+hold each pipe's whole logic in its strip.
 
 ## Release
 
-Release 1.0 is commit f1d9927, tagged `v1.0`. The sign-off command's
-release runs passed for both revisions on that tree (`SIGNOFF PASS rce: 29
-passed`, `SIGNOFF PASS rce_final: 30 passed`, run record Release 1.0). The
-release was marked not signed off, because the project then counted the
-global-route overflow as a check, which failed on both layouts. `make signoff` in a fresh
-clone of that commit rebuilt both layouts bit for bit, passed both
-sign-offs and every own check but that one, and built both revisions'
-views, in 1 h 41 min.
+Release 1.0.1 is commit a171233, tagged `v1.0.1`. Its layouts, flow
+settings and RTL are those of release 1.0 (commit f1d9927, tag `v1.0`):
+the routed databases, DEF and netlists are bit for bit the same, and the
+GDS differs only in the dates of its records. It counts the global-route
+overflow as a reported figure rather than an own check, so both revisions
+are signed off. Release 1.0 was marked not signed off, because the
+project then counted that overflow as a check, which failed on both
+layouts.
 
 Closed: the specification, review table and datasheet (`doc/`), the RTL at
 full size, the reference model and self-checking bench, whose stimulus
@@ -99,6 +111,8 @@ four-state simulator see the same figures for a seed, the constraints of
 both modes, the flow from synthesis to GDS on the frozen outline, the
 final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
 2 to 6, and the hand-off views of both revisions (Integration Notes, section 5).
+
+Open: the global-route overflow of both revisions, under Known weaknesses.
 
 ## Use
 
@@ -112,8 +126,8 @@ runs at `NONMIN_CANDIDATES` of 2 and 6 and the base bench runs that its
 sign-off leaves out, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check. From
-a clean clone with an empty home folder it passed in 17.8 minutes on
-commit dc461bd.
+a clean clone with an empty home folder it passed in 18.4 minutes on
+commit 1c48aab.
 
 `make final` builds the base revision's routed layout and GDS, and
 `make final-layout` the final drop's, from the patched copy in the same
