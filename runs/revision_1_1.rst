@@ -90,6 +90,11 @@ drop. Both units meet their pipe by few nets, as the local tables did.
 
 Gcells are over the adjusted capacity at the end of the global-route
 stage, and setup is the stage's figure for the base and the final drop.
+A sixth variant, regions over each pipe's whole fan-in and fan-out cones
+with the small regions dropped, was started and stopped at global
+placement. Its cone labelling followed nets without direction and gave
+pipes 0 to 2 little more than their registers, so it tested nothing and
+was not judged.
 
 The second attempt took a further 5 um of band height from each strip for
 the regions, and since a region keeps other cells out, the pipes' other
