@@ -43,7 +43,8 @@ ORFS          = cd $(ORFS_WORK) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make 
                   OPENROAD_EXE=$(LAYPNR) \
                   NUM_CORES=$(NUM_CORES) \
                   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/rce.v) \
-                  CTS_ARGS="$(LAYPNR_CTS)"
+                  CTS_ARGS="$(LAYPNR_CTS)" \
+                  $(ORFS_VARS)
 
 # A stage's database passes to other tools as DEF.
 define write_def
@@ -57,9 +58,10 @@ define report_stage
 	  > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
 endef
 
-# Runs the flow's make up to the named results and keeps its log.
+# Runs the flow's make up to the named results and keeps its log. A second
+# argument adds options, such as -o for a result that another stage wrote.
 define orfs_stage
-	$(ORFS) $(ORFS_KEEP) $(addprefix $(abspath $(ORFS_RESULTS))/,$(1)) > $(abspath $(@D))/flow.log 2>&1 \
+	$(ORFS) $(ORFS_KEEP) $(2) $(addprefix $(abspath $(ORFS_RESULTS))/,$(1)) > $(abspath $(@D))/flow.log 2>&1 \
 	  || { tail -40 $(abspath $(@D))/flow.log; exit 1; }
 endef
 
@@ -109,10 +111,19 @@ $(BUILD)/route/rce.odb: $(BUILD)/route/global_route.odb
 	$(call write_def,$@,$(@D)/rce.def)
 	$(call report_stage,route)
 
-# Final report, GDS merge and netlist
+# A revision's ECO on the routed database, with its own timing reports
+$(BUILD)/eco/rce.odb: $(BUILD)/eco/inputs.sha
+	mkdir -p $(@D)
+	LAYOUT_DB=$(BUILD)/route/rce.odb ECO_DB=$@ REPORT_DIR=$(@D) SDC=constraints/rce_func.sdc \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(ECO_SCRIPT) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	grep -h -E 'Status hold|DRT-0199' $(@D)/eco.log | tail -2
+
+# Final report, GDS merge and netlist, from the ECO's database where the
+# revision has one
 $(BUILD)/final/rce.odb: $(BUILD)/final/inputs.sha
 	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
-	$(call orfs_stage,6_final.gds 6_final.v)
+	$(if $(ECO_SCRIPT),cp $(ROUTED) $(ORFS_RESULTS)/5_route.odb)
+	$(call orfs_stage,6_final.gds 6_final.v,$(if $(ECO_SCRIPT),-o $(abspath $(ORFS_RESULTS))/5_route.odb))
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/rce.gds
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/rce.v
