@@ -13,6 +13,19 @@ export FLOW_HOME
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# The final drop's flow places the spares of its plan after global
+# placement and has an ECO stage on the routed database. Every target that
+# builds or reads its layout gets the same settings, so that none restarts
+# its flow without them.
+FINAL       ?= build/final
+ifeq ($(BUILD),$(FINAL))
+ORFS_VARS   := RCE_SPARE_PLAN=$(abspath flow/rce_spare_plan.tcl)
+ECO_SCRIPT  := eco/final_drop/status_hold.tcl
+ROUTED       = $(BUILD)/eco/rce.odb
+else
+ROUTED       = $(BUILD)/route/rce.odb
+endif
+
 RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_FILES   = flow/config.mk $(wildcard flow/*.tcl) constraints/rce_func.sdc constraints/rce_layout.sdc
 REPORT_SCRIPTS = scripts/congestion_grid.tcl scripts/status_bus_routes.tcl scripts/route_overflow.py
@@ -38,19 +51,22 @@ $(BUILD)/synth/inputs.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) constraints/rce_func.sdc tools/synth.tcl,)
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rce.v FORCE
-	$(call content_stamp,$(BUILD)/synth/rce.v $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/synth/rce.v $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES)$(if $(ORFS_VARS), $(ORFS_VARS)))
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/floorplan/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_place.tcl $(REPORT_SCRIPTS),threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/floorplan/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_place.tcl $(REPORT_SCRIPTS),threads $(NUM_CORES)$(if $(ORFS_VARS), $(ORFS_VARS)))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/place/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl,threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/place/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl,threads $(NUM_CORES)$(if $(ORFS_VARS), $(ORFS_VARS)))
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/cts/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl tools/report_congestion.tcl $(REPORT_SCRIPTS),threads $(NUM_CORES))
+	$(call content_stamp,$(BUILD)/cts/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl tools/report_congestion.tcl $(REPORT_SCRIPTS),threads $(NUM_CORES)$(if $(ORFS_VARS), $(ORFS_VARS)))
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/rce.odb FORCE
-	$(call content_stamp,$(BUILD)/route/rce.odb $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl,threads $(NUM_CORES))
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/rce.odb FORCE
+	$(call content_stamp,$(BUILD)/route/rce.odb $(ECO_SCRIPT) $(FLOW_FILES) tools/flow.mk,threads $(NUM_CORES))
+
+$(BUILD)/final/inputs.sha: $(ROUTED) FORCE
+	$(call content_stamp,$(ROUTED) $(FLOW_FILES) tools/flow.mk tools/report_stage.tcl,threads $(NUM_CORES)$(if $(ORFS_VARS), $(ORFS_VARS)))
 
 include tools/flow.mk
 include tools/reset_x.mk
@@ -272,7 +288,7 @@ FROZEN_BASE        = $(BASE_BUILD)/final/rce.def
 FROZEN_FINAL       = $(FINAL_BUILD)/final/rce.def
 FROZEN_CASES       = $(FINAL_BUILD)/frozen
 
-OWN_CHECKS_FINAL  := floorplan-frozen floorplan-frozen-fails \
+OWN_CHECKS_FINAL  := floorplan-frozen floorplan-frozen-fails spare-check spare-check-fails \
                      $(filter-out reset-x reset-x-fails,$(OWN_CHECKS)) reset-x-final reset-x-final-fails
 
 .PHONY: own-checks-final floorplan-frozen floorplan-frozen-fails
@@ -281,7 +297,7 @@ OWN_CHECKS_FINAL  := floorplan-frozen floorplan-frozen-fails \
 # run. The layout is taken as it stands (-o), so that no check starts the
 # flow, and a missing file fails the check that reads it.
 own-checks-final:
-	$(MAKE) --no-print-directory -k $(foreach file,route/rce.odb final/rce.odb,-o $(FINAL_LAYOUT)/$(file)) \
+	$(MAKE) --no-print-directory -k $(foreach file,route/rce.odb eco/rce.odb final/rce.odb,-o $(FINAL_LAYOUT)/$(file)) \
 	  BUILD=$(FINAL_LAYOUT) FINAL_BUILD=$(FINAL_LAYOUT) SIGNOFF_OUT=$(FINAL_SIGNOFF_OUT) $(OWN_CHECKS_FINAL)
 
 # The final drop keeps the base layout's SRAMs, rows and power grid.

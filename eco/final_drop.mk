@@ -12,7 +12,8 @@ BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 FINAL_RTL_FILES  = $(addprefix $(FINAL)/,$(RTL_FILES))
 FINAL_TB_FILES   = $(addprefix $(FINAL)/,$(BENCH_FILES))
 
-.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout congestion-final route-demand-final route-overflow-final
+.PHONY: final-rtl final-rtl-fails final-bench final-bench-runs final-synth final-layout check-floorplan-final congestion-final \
+        route-demand-final route-overflow-final
 
 # =============================================================================
 # Patched copies
@@ -97,6 +98,11 @@ final-synth: $(FINAL)/patched
 final-layout: $(FINAL)/patched
 	$(MAKE) --no-print-directory final BUILD=$(FINAL) RTL_FILES="$(FINAL_RTL_FILES)"
 
+# The placement checks on the final drop, whose synthesis must read the
+# patched copy: a BUILD given alone would synthesize the base RTL there.
+check-floorplan-final: $(FINAL)/patched
+	$(MAKE) --no-print-directory check-floorplan BUILD=$(FINAL) RTL_FILES="$(FINAL_RTL_FILES)"
+
 # Global-route congestion of the final drop's routing stage
 congestion-final: final-layout
 	python3 scripts/congestion_image.py $(FINAL)/route/congestion_grid.txt runs/rce_final_route_congestion.png M2 M4 M6 M7
@@ -180,3 +186,4 @@ final-extra: final-range-benches
 	done; exit $$status
 
 include tools/final_drop.mk
+include eco/spares.mk

@@ -89,8 +89,11 @@ export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.90
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 
 # Chains are stitched once the flops have their places. The flop order of
-# each chain is kept for the scan shift simulation.
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/rce_scan_stitch.tcl
+# each chain is kept for the scan shift simulation. The final drop's flow
+# names its spare plan, and its spare cells are then placed after the
+# stitch; the base revision's flow names none.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/rce_post_global_place.tcl
+export RCE_SPARE_PLAN        ?=
 export RCE_SCAN_CHAINS        = $(RESULTS_DIR)/scan_chains.txt
 
 # =============================================================================

@@ -68,6 +68,16 @@ foreach name $::rce_sram_clock_pins {
 }
 
 # =============================================================================
+# Spare flip-flops
+# =============================================================================
+
+# Their clock pins are on the tree's leaves now, so they are held like the
+# other spares from here on.
+foreach inst [$block getInsts] {
+  if {[string match "spare_*_dff_*" [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
+# =============================================================================
 # Constraints on the built tree
 # =============================================================================
 

@@ -268,18 +268,22 @@ if {$free < 400} { fail $text } else { pass $text }
 # Scan flops and Vt
 # =============================================================================
 
-set scan 0
-set slvt 0
+# Spare flip-flops stay off the chains, so they are counted apart.
+set scan  0
+set spare 0
+set slvt  0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master]} {
     fail "[$inst getName] is a $master, not a scan flop"
+  } elseif {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+    incr spare
   } elseif {[string match SDF* $master]} {
     incr scan
   }
   if {[string match *_SL $master]} { incr slvt }
 }
-if {$scan == 0} { fail "no scan flop found" } else { pass "$scan flops, every one a scan flop" }
+if {$scan == 0} { fail "no scan flop found" } else { pass "$scan flops and $spare spare flops, every one a scan flop" }
 
 set share [expr {100.0 * $slvt / [llength $cells]}]
 set text  [format "SLVT %.1f%% of %d cells, at most 35%%" $share [llength $cells]]
