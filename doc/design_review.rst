@@ -21,7 +21,9 @@ own copy of the configuration registers that it reads, made before its
 RTL. That revision was not released (run record Revision 1.1 Attempts).
 Its plan, with the sections that these rows cite, its RTL and the directed
 bench named in the last column are at commits b338b67, 20e102d and
-f37541e. The last column names
+f37541e. Findings R22 to R28 come from a review of the spare-cell plan of
+the final drop (specification, section 4.5) against the requirements, made
+on the first layouts with spares. The last column names
 the bench run or flow run that covers a finding. Bench runs are named by
 their ``+test`` argument.
 
@@ -216,6 +218,64 @@ their ``+test`` argument.
      - Minor
      - Both cite R10 and R11, in both releases.
      - Final drop plan, section 1
+   * - R22
+     - The spare stage skipped every input whose type is not signal, and
+       the library marks a flip-flop's CLK as a clock pin. All 52 spare
+       flip-flops were left with open clock pins, and the tree builder
+       saw 6,586 sinks.
+     - Serious
+     - Clock pins are put on ``clk`` before the tree, which places them on
+       its leaves (6,636 sinks).
+     - ``make spare-check`` (52 failures on the first layout, none now);
+       cases ``tied_clock`` and ``root_clock``
+   * - R23
+     - The floorplan check counted the spare flip-flops as scan flops and
+       failed the final drop's placement with 6,586 of 6,638 flops chained.
+     - Minor
+     - Spare flip-flops are counted apart.
+     - Chain lines of ``make check-floorplan-final``
+   * - R24
+     - A status-band cluster at x = 151 um, under a double SRAM column, had
+       0.54 free M2, 0.27 free M4 and 0.14 free M6 tracks per gcell, with
+       421, 516 and 600 of its 702 gcells full on those layers.
+     - Minor
+     - The status band is left bare under the double columns, and the
+       clusters stand where release 1.0.1's routing left free tracks. The
+       free tracks of every layer at each cluster are tabled.
+     - ``make spare-table`` (free tracks by cluster)
+   * - R25
+     - The spare check passed a spare flip-flop on the clock port's net,
+       ahead of the tree, or on an inverted leaf.
+     - Minor
+     - A spare's clock must come from a buffer on a leaf that also clocks
+       registers of the design.
+     - Case ``root_clock`` of ``make spare-check-fails``
+   * - R26
+     - A register built from a spare is on no scan chain, so its set and
+       clear terms are not scan-tested.
+     - Minor
+     - Section 4.5 gives the stitch that the change itself makes and the
+       chain table that it updates.
+     - Open until a metal change uses a spare flip-flop; ``make
+       scan-shift`` on that change
+   * - R27
+     - A sticky flag set from four pipes needs two address decodes and a
+       four-way OR, which the first kinds built only from NAND3 and NOR3
+       chains; and sign-off had not seen 52 extra registers and 572 gates
+       with constant outputs.
+     - Minor
+     - An AND4 and an OR4 join each cluster. The final drop's whole
+       sign-off runs on the layout with spares.
+     - Sign-off of the final drop, release 1.2 (run record Spare Cells)
+   * - R28
+     - The specification put the configuration unit at the west end
+       (placed at x = 57 to 186 um), gave the base revision's chains for
+       both, compared cell counts of two runs, and measured the reach to
+       cluster centres only.
+     - Minor
+     - Sections 3.5, 4.2 and 4.5 corrected; the reach is given with the
+       clusters' extent.
+     - Block Specification, sections 3.5, 4.2 and 4.5
 
 2. Note on static IR drop
 =========================

@@ -208,9 +208,12 @@ behaviour seen at the ports.
 3.5 Scan
 --------
 
-Every flip-flop is a scan flip-flop. The chains are stitched by location
-after global placement into 16 chains of 387 to 390 of the 6,216 flip-flops, chains 0 to
-7 with their pins on the west edge and 8 to 15 on the east edge. No chain
+Every flip-flop of the design is a scan flip-flop. The chains are stitched
+by location after global placement into 16 chains, chains 0 to 7 with their
+pins on the west edge and 8 to 15 on the east edge. The base revision has
+chains of 387 to 390 of its 6,216 flip-flops, the final drop chains of 411
+to 413 of its 6,586. The final drop's spare flip-flops are on no chain
+(section 4.5). No chain
 ends on the first stage of the reset synchronizer. ``scan_en`` is buffered
 as a tree. While ``test_mode`` is 1 the SRAM enables are held off.
 
@@ -273,9 +276,11 @@ straps.
 
 The rows above the SRAMs hold the port registers and the intake, and the
 rows below hold the status capture registers and the cost reduction. The
-configuration unit sits at the west end. Its table bus runs the length of
-the strip with one register in every pipe, so every pipe sees a table access
-in the same cycle.
+configuration pins are on the west edge, and placement puts the
+configuration unit's registers in the middle of the strip (x = 57 to
+186 um in the final drop), near the four pipes that read them. Its table
+bus runs the length of the strip with one register in every pipe, so every
+pipe sees a table access in the same cycle.
 
 4.3 Pins
 --------
@@ -305,6 +310,122 @@ drops into each pipe's copy register. The band below the SRAMs is
 8.2 um high and holds about 128 M6 and 170 M4 tracks, which the capture
 logic needs. The SRAM band is 42 um high and holds 656 M6
 tracks, of which the M6 straps leave at least 400 free for the bus.
+
+4.5 Spare cells
+---------------
+
+The final drop is the revision whose base layers go to manufacture, so a
+later change to it must be made in metal and vias alone. Its layout carries
+clusters of unused cells for such a change. The base revision has none.
+
+The kinds follow the final drop's own cell census and the changes that a
+block of this kind most often gets: a gate or two in a decode or a select
+term, a sticky status flag, a changed constant, and a signal carried from a
+pipe to the configuration unit. Inverters are the most common cell of the
+census (over 10,000), and the AO and OA gates that synthesis uses most
+(AO32, AO221, OA332) are built from the two-level forms below. The netlist
+holds no tie cell of its own, because synthesis folds every constant (the ID
+among them) into the read multiplexer, so a changed constant needs a new
+decode term and an XOR or a tie cell. The library has no 2:1 multiplexer, so
+an AO22 with a spare inverter on its select takes that role. Every
+flip-flop of the design, configuration and pipe registers alike, is an
+SDFHx1 to SDFHx4 with a synchronous reset made in logic, so the spare
+flip-flop is an SDFHx1, and a reset term takes a spare AND2 or NOR2. Each
+cluster holds the following cells.
+
+=======  ===============  =====  ===============================================
+Kind     Cell             Count  Use
+=======  ===============  =====  ===============================================
+inv      INVx2            3      Polarity, select of the AO22 multiplexer
+buf      BUFx2            2      Repeater on a long new wire
+nand2    NAND2x1          2      Decode and select terms
+nor2     NOR2x1           2      Decode terms, reset term
+nand3    NAND3x1          1      Three-input decode
+nor3     NOR3x1           1      Three-input decode
+and4     AND4x1           1      Address decode
+or4      OR4x1            1      Set terms of four pipes
+and2     AND2x2           1      Enable or reset term
+or2      OR2x2            1      Set term of a sticky flag
+aoi21    AOI21x1          1      Sticky flag, set and hold
+oai21    OAI21x1          1      Sticky flag, clear
+aoi22    AOI22x1          1      Two-way select, inverted
+oai22    OAI22x1          1      Two-way select
+xor2     XOR2x2           1      Changed constant, comparison
+xnor2    XNOR2x2          1      Changed constant, comparison
+mux      AO22x1           1      2:1 multiplexer
+dff      SDFHx1           2      Flag or pipeline register
+tiehi    TIEHIx1          1      New constant 1
+tielo    TIELOx1          1      New constant 0
+=======  ===============  =====  ===============================================
+
+The clusters sit in every part of the floorplan that a change can touch:
+the status capture band below the SRAMs, the port rows above them, each
+pipe's logic between its SRAMs (above and below its status copy region),
+and the configuration corner at the west edge, next to the configuration
+pins. The configuration unit's registers are placed in the middle of the
+strip (section 4.2), where the port and pipe clusters of pipes 1 and 2
+serve them. The positions follow the free tracks of release 1.0.1's
+routed final drop. The status band is left bare under the three double
+SRAM columns and over x = 62 to 110, 134 to 170 and 200 to 236 um, where
+12 um wide windows of the band had 0.2 to 2.6 free M2 tracks and 0.1 to
+1.3 free M4 tracks per gcell on average, and no cluster stands over pipe 1's
+west SRAM column (x = 76 to 93 um), the most crowded place of the block.
+
+==========  =============  =========================================================
+Part        Centre y (um)  Centres x (um)
+==========  =============  =========================================================
+Status      4.6            8.0, 30.0, 52.0, 122.0, 182.0, 246.0, 268.0, 290.0
+Ports       55.8           8.0, 38.5, 66.0, 113.5, 151.0, 188.5, 226.0, 263.5, 293.0
+Pipe        18.0 and 42.5  38.5, 113.6, 188.7, 263.7
+==========  =============  =========================================================
+
+The clusters at x = 8.0 um serve the configuration corner. The 25 clusters
+hold 650 spares, 26 each, in 83.5 um2 with their tie cells. A cluster's
+cells lie within 6.3 um of its centre. No point of a standard-cell row lies
+more than 38.3 um (Manhattan) from the nearest cluster centre; the farthest
+are in the status band under pipe 1's west SRAM column, which is left bare
+for its lack of free tracks. A change that takes a spare that far away and
+back adds two such wires to its path. At SS a BUFx2 with 20 ps input slew
+takes 30 ps into 1.4 fF and 45 ps into 5.8 fF, and 38 um of signal wire is
+6.6 fF and 1.2 kohm at the flow's wire estimate (Elmore term 4 ps), so each
+such wire costs about 25 ps and the round trip about 50 ps (estimate from
+Liberty and the flow's wire model, not from a routed change).
+
+Each cluster's data inputs are held low by TIELOx1 cells of their own, one
+for each 16 inputs (four a cluster, 100 in all), never by a supply rail, so
+that a metal change can cut a spare's input from its tie net and wire it
+elsewhere. Outputs are left open. The tie nets carry up to 16 loads, which
+the repair passes report as constant outputs that they leave alone; the
+constraints and the libraries set no fanout limit. A spare flip-flop's clock
+pin is on the free-running clock tree, on a leaf buffer that also clocks
+registers of the design, where the tree builder balances it with them, so
+that a flag made from it is clocked at register depth without a new clock
+wire. Its D, SE and SI are held low. It has no reset pin.
+
+The spare flip-flops are on no scan chain: the chains and ``make
+scan-shift`` hold the same 6,586 flip-flops as without spares. A register
+that a change builds from a spare is put on a chain by the same change:
+its SE goes to the nearest ``scan_en`` leaf net, one link of the nearest
+chain is cut, the earlier flop's QN drives the spare's SI and the spare's
+QN the later flop's SI, and the chain table of ``make scan-shift`` gains
+the flop and its inversion.
+
+The spares are placed by a stage of the final drop's flow after global
+placement and scan stitching, on free sites nearest their cluster's centre.
+They are FIRM, so no later detailed placement moves them, and the cells and
+their tie nets are marked do-not-touch, so no sizing, buffering, hold
+repair or removal changes them. The spare flip-flops get their
+do-not-touch mark once the clock tree has put their clock pins on its
+leaves. Fill cells go round them. The spare table (``make spare-table``)
+lists every spare with its place and tie nets from the routed layout, with
+the free tracks of every layer at each cluster, and ``make spare-check``
+holds the layout to this section.
+
+The spares and their ties add 0.7% of the area less SRAMs. The final drop's
+scan-inserted netlist lands at 46.4% of that area, and with the spares at
+47.1%, against the 47% of the requirements for the netlist alone. The
+spares are 1.35% of the 48,188 placed standard cells of the routed final
+drop, fill, decap and taps left out.
 
 5. Power grid
 =============

@@ -196,7 +196,13 @@ because nothing there reads it.
 ``make final-layout`` runs the base revision's flow on the patched copy,
 from synthesis to GDS, into ``build/final``. Its settings, floorplan, SRAM
 places, pin order and power grid are the base revision's, and no logic is
-added to reach a size. ``signoff/rce_final.toml`` signs it off with the same
+added to reach a size. Two stages are the final drop's own. After global
+placement it places the spare cells of ``flow/rce_spare_plan.tcl`` for a
+later metal-only change (Block Specification, section 4.5), and after
+detailed routing ``status_hold.tcl`` here takes out the status inputs' hold
+cells that extracted parasitics show are not needed and routes the changed
+nets again. ``make spare-check`` and ``make spare-table`` read the spares
+back from the routed layout. ``signoff/rce_final.toml`` signs it off with the same
 locked limits, modes and corners as the base. Its frozen table takes the
 base revision's routed DEF as the start and holds the pins, their order
 and the outline. ``make floorplan-frozen`` holds the SRAMs, rows and grid
