@@ -104,8 +104,9 @@ $(BUILD)/route/global_route.odb: $(BUILD)/route/inputs.sha
 
 # Detailed routing, antenna check and fill cells
 $(BUILD)/route/rce.odb: $(BUILD)/route/global_route.odb
-	$(call orfs_stage,5_route.odb)
+	$(call orfs_stage,5_route.odb 5_route.sdc)
 	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(@D)/rce.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/drt_antennas.log $(@D)/
 	grep -h -E 'DRT-0199' $(ORFS_LOGS)/5_2_route.log | tail -1 > $(@D)/detailed_route_violations.txt
 	$(call write_def,$@,$(@D)/rce.def)
@@ -119,11 +120,13 @@ $(BUILD)/eco/rce.odb: $(BUILD)/eco/inputs.sha
 	grep -h -E 'Status hold|DRT-0199' $(@D)/eco.log | tail -2
 
 # Final report, GDS merge and netlist, from the ECO's database where the
-# revision has one
+# revision has one. The flow's make takes that database and the routed
+# constraints as they are, even where an earlier stage left it no other
+# results.
 $(BUILD)/final/rce.odb: $(BUILD)/final/inputs.sha
 	mkdir -p $(@D) && rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
-	$(if $(ECO_SCRIPT),cp $(ROUTED) $(ORFS_RESULTS)/5_route.odb)
-	$(call orfs_stage,6_final.gds 6_final.v,$(if $(ECO_SCRIPT),-o $(abspath $(ORFS_RESULTS))/5_route.odb))
+	$(if $(ECO_SCRIPT),cp $(ROUTED) $(ORFS_RESULTS)/5_route.odb && cp $(BUILD)/route/rce.sdc $(ORFS_RESULTS)/5_route.sdc)
+	$(call orfs_stage,6_final.gds 6_final.v,$(if $(ECO_SCRIPT),$(addprefix -o $(abspath $(ORFS_RESULTS))/,5_route.odb 5_route.sdc)))
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/rce.gds
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/rce.v
