@@ -7,7 +7,8 @@
 # 8 ps too large at FF. Once extracted, the capture paths carry more delay
 # than hold needs, and that delay binds setup at SS. This stage takes out
 # one delay cell on each such path where hold at both corners keeps its
-# margin without it, then routes the changed nets again.
+# margin without it, or else puts a smaller delay cell in place of the
+# longest, then routes the changed nets again.
 set folder   $::env(REPORT_DIR)
 set margin   10.0
 set binding  60.0
@@ -47,8 +48,8 @@ worst_paths $folder/before.txt
 # Delay cells to take out
 # =============================================================================
 
-# Each cell's delay at a corner is the step in arrival from its input pin
-# to its output pin on the hold path of that corner.
+# Each cell's delay on a path is the step in arrival from its input pin to
+# its output pin.
 proc cell_delays {path} {
   set delays {}
   set previous {}
@@ -65,40 +66,82 @@ proc cell_delays {path} {
 
 set block    [ord::get_db_block]
 set removals {}
+set swaps    {}
 set log      [open $folder/removals.txt w]
-puts $log [format "%-44s %8s %8s %8s %-12s %8s %8s" endpoint setup_ss hold_ss hold_ff cell delay_ss delay_ff]
-foreach pin [get_pins -hierarchical {u_status_capture.status_bus*/D}] {
-  set setup [get_property [find_timing_paths -path_delay max -to $pin -corner slow] slack]
-  if {$setup >= $binding} { continue }
-  set slow_path [find_timing_paths -path_delay min -to $pin -corner slow]
-  set fast_path [find_timing_paths -path_delay min -to $pin -corner fast]
-  set hold_slow [get_property $slow_path slack]
-  set hold_fast [get_property $fast_path slack]
-  set slow_delays [cell_delays $slow_path]
-  set fast_delays [cell_delays $fast_path]
+puts $log [format "%-44s %8s %-12s %-14s %8s %8s" endpoint setup_ss cell change hold_ss hold_ff]
 
-  # The longest cell that leaves both corners' hold at the margin, and only
-  # one that drives a single pin, so that no other path loses it
-  set best {}
-  dict for {inst fast_delay} $fast_delays {
-    if {![dict exists $slow_delays $inst]} { continue }
-    set slow_delay [dict get $slow_delays $inst]
+# Hold slack at SS and FF of the paths through a cell to an endpoint
+proc hold_through {inst pin} {
+  set through [get_pins $inst/Y]
+  lmap corner {slow fast} {
+    get_property [find_timing_paths -path_delay min -through $through -to $pin -corner $corner] slack
+  }
+}
+
+foreach pin [get_pins -hierarchical {u_status_capture.status_bus*/D}] {
+  set setup_path [find_timing_paths -path_delay max -to $pin -corner slow]
+  set setup      [get_property $setup_path slack]
+  if {$setup >= $binding} { continue }
+
+  # Delay cells on the setup path that drive a single pin, so that no
+  # other path loses them, each judged by the hold paths through it: the
+  # endpoint's own hold path can come from another input.
+  set cells {}
+  dict for {inst gain} [cell_delays $setup_path] {
     set output [[$block findInst $inst] findITerm Y]
-    if {[llength [[$output getNet] getITerms]] != 2} { continue }
-    if {$hold_fast - $fast_delay < $margin || $hold_slow - $slow_delay < $margin} { continue }
-    if {![llength $best] || $fast_delay > [lindex $best 1]} {
-      set best [list $inst $fast_delay $slow_delay]
+    if {[llength [[$output getNet] getITerms]] == 2} { lappend cells [list $inst $gain] }
+  }
+  set cells [lsort -real -decreasing -index 1 $cells]
+
+  # The longest cell whose removal leaves both corners' hold at the margin
+  set change {}
+  foreach entry $cells {
+    set inst [lindex $entry 0]
+    set through   [get_pins $inst/Y]
+    set slow_path [find_timing_paths -path_delay min -through $through -to $pin -corner slow]
+    set fast_path [find_timing_paths -path_delay min -through $through -to $pin -corner fast]
+    set hold_slow [expr {[get_property $slow_path slack] - [dict get [cell_delays $slow_path] $inst]}]
+    set hold_fast [expr {[get_property $fast_path slack] - [dict get [cell_delays $fast_path] $inst]}]
+    if {$hold_slow >= $margin && $hold_fast >= $margin} {
+      set change [list $inst removed $hold_slow $hold_fast]
+      lappend removals $inst
+      break
     }
   }
-  if {[llength $best]} {
-    lassign $best inst fast_delay slow_delay
-    lappend removals $inst
-    puts $log [format "%-44s %8.1f %8.1f %8.1f %-12s %8.1f %8.1f" [get_full_name $pin] $setup $hold_slow $hold_fast \
-      $inst $slow_delay $fast_delay]
+
+  # Otherwise the longest cell takes the smallest delay cell that keeps
+  # the margin. Each smaller one is narrower, so it fits in place, and the
+  # nets on its pins are routed again.
+  if {![llength $change] && [llength $cells]} {
+    set inst     [lindex $cells 0 0]
+    set original [get_property [get_cells $inst] ref_name]
+    foreach smaller {HB1xp67 HB2xp67 HB3xp67} {
+      set master ${smaller}_ASAP7_75t_R
+      if {[[[ord::get_db] findMaster $master] getWidth] >= [[[$block findInst $inst] getMaster] getWidth]} { break }
+      replace_cell $inst $master
+      lassign [hold_through $inst $pin] hold_slow hold_fast
+      if {$hold_slow >= $margin && $hold_fast >= $margin} {
+        set change [list $inst "to $smaller" $hold_slow $hold_fast]
+        lappend swaps [list $inst $original $master]
+        break
+      }
+    }
+    if {![llength $change]} { replace_cell $inst $original }
+  }
+
+  if {[llength $change]} {
+    puts $log [format "%-44s %8.1f %-12s %-14s %8.1f %8.1f" [get_full_name $pin] $setup {*}$change]
   }
 }
 close $log
-if {![llength $removals]} { error "no status-input delay cell can be taken out" }
+if {![llength $removals] && ![llength $swaps]} { error "no status-input delay cell can be taken out or made smaller" }
+
+# The smaller cells go back until routing starts, so that the incremental
+# router sees each change.
+foreach swap $swaps {
+  lassign $swap inst original master
+  replace_cell $inst $original
+}
 
 # =============================================================================
 # Edit and route
@@ -124,6 +167,12 @@ foreach name $removals {
   odb::dbNet_destroy $output
   lappend changed $input
 }
+foreach swap $swaps {
+  lassign $swap name original master
+  replace_cell $name $master
+  set inst [$block findInst $name]
+  lappend changed [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+}
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -143,7 +192,7 @@ global_connect
 check_placement -verbose
 
 write_db $::env(ECO_DB)
-puts "Status hold: [llength $removals] delay cells taken out"
+puts "Status hold: [llength $removals] delay cells taken out, [llength $swaps] made smaller"
 
 # =============================================================================
 # After
