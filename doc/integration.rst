@@ -116,9 +116,17 @@ layer and shape, and each abstract's pins equal its layout's
 (``make lef-pins``). Their outline, SRAMs, rows and power grid are the same
 (``make floorplan-frozen``). Both layouts route clean in detail and pass
 the sign-off routing, DRC and LVS checks, though their global route ends
-over capacity (base 1 gcell, final drop 763, over the SRAM columns), which
-leaves little free metal over pipe 1's west SRAM column of the final drop
-for a later metal change.
+over capacity (base 1 gcell, final drop 965 in release 1.2, over the SRAM
+columns), which leaves little free metal over pipe 1's west SRAM column of
+the final drop for a later metal change.
+
+From release 1.2 the final drop carries 650 spare cells in 25 clusters for
+a change in metal and vias only (Block Specification, section 4.5). They
+stand in its routed netlist and GDS with their inputs on tie cells and
+their outputs open, and the 50 spare flip-flops hang on the clock tree's
+leaves, so they add load to the tree but no port, arc or path to the
+views. The spare table and the free tracks at each cluster are committed
+with the run records.
 
 5.1 Timing model
 ----------------

@@ -305,3 +305,27 @@ placer's final figure unless global route is named.
      - 6,493.5
      - 46.4% (54.6% routed)
      - 4.4%
+   * - ``spares`` (three earlier layouts)
+     - working copies before 3d429c2, final drop
+     - GDS; on the third, sign-off stopped after timing, LVS and logic
+     - +18.6 (sign-off, func SS, third layout)
+     - 0
+     - not judged
+     - 772 to 965 gcells at global route
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - ``spares`` (release 1.2 layout)
+     - 3d429c2, final drop with spares and the status hold ECO
+     - GDS, whole sign-off: PASS, own checks pass
+     - +38.7 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 965 gcells at global route (reported)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0%)
+     - 4.6%

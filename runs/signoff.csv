@@ -18,16 +18,16 @@ rce,wire_length_um,492734
 rce_final,bench_latency_cycles,6
 rce_final,bench_routes_per_cycle,3.9946
 rce_final,bench_status_age_cycles,3
-rce_final,cell_area_um2,6493.47
+rce_final,cell_area_um2,6659.98
 rce_final,core_area_um2,17510
 rce_final,die_area_um2,18289.2
 rce_final,excepted_endpoints,4
 rce_final,exceptions,8
-rce_final,hold_slack_ns,0.008286
+rce_final,hold_slack_ns,0.008017
 rce_final,max_delays_ns,0.9596
 rce_final,period_ns,0.9596
-rce_final,power_mw,63.175
-rce_final,setup_slack_ns,0.027255
+rce_final,power_mw,63.0433
+rce_final,setup_slack_ns,0.038679
 rce_final,synth_cells,36961
 rce_final,timed_endpoints,28606
-rce_final,wire_length_um,571508
+rce_final,wire_length_um,578819

@@ -14,7 +14,9 @@ port status and return an output port and a virtual channel. The block is
 flat, in ASAP7 at 1.042 GHz, with eight `fakeram_256x64` SRAMs. The base
 revision ignores the `ordered` request bit; the final drop, a patch of the
 select stage in `eco/final_drop/`, adds the ordered-delivery class in the
-same outline and pins.
+same outline and pins. The final drop's layout is the tapeout database:
+from release 1.2 it carries 650 spare cells in 25 clusters, so that a later
+change can be made in metal and vias only.
 
 ![Routed layout of the base revision](runs/rce_route.png)
 
@@ -23,10 +25,11 @@ same outline and pins.
 The table gives each requirement beside the measured figure of each
 revision and the run that produced it. The base revision's layout and
 sign-off figures come from the closing run (run record Closure, Base
-Revision), a fresh clone's `make signoff` on commit 933d4e7. The final
-drop's come from its first whole sign-off run (run record Final Drop in
-Frozen Outline) on the layout of commit c3415a4. Releases 1.0 and 1.0.1
-rebuild both layouts bit for bit, so the figures are theirs too.
+Revision), a fresh clone's `make signoff` on commit 933d4e7; every release
+since has rebuilt that layout bit for bit. The final drop's are release
+1.2's, from the whole sign-off run on the layout of commit 3d429c2 (run
+record Final Drop with Spare Cells). Release 1.0.1's final drop, without
+spares, is compared there.
 
 | Requirement | Target | Base revision | Final drop | Run |
 |---|---|---|---|---|
@@ -34,14 +37,15 @@ rebuild both layouts bit for bit, so the figures are theirs too.
 | Request to response, no contention | at most 8 cycles | 6 | 6 | bench `test=latency` |
 | Status age at the select | at most 3 cycles | 3 | 3 | bench `test=status_age` |
 | Outline (die area) | at most 18,289.2 um2 | 302.40 x 60.48 um | same | sign-off `goals`, `frozen` |
-| Cells, synthesis and routed | planned 34,532 and 45,084 | 34,532 and 45,084 | 36,961 and 48,673 | sign-off `size`, flow reports |
-| Utilization of the scan-inserted netlist | near 43.5%; final drop 47% | 43.6% (50.6% routed) | 46.4% (54.6% routed) | `check-floorplan` |
-| SLVT share of cells | at most 35% | 4.2% | 4.4% | `make vt-share` |
-| Setup, both modes, SS/TT/FF | no violation | +18.9 / +167.1 / +244.1 ps | +27.3 / +170.3 / +246.1 ps | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +21.2 / +15.2 / +8.3 ps | sign-off `slack` |
-| Port registers from the mean clock arrival | within 48 ps | 11.3 ps at SS | 41.9 ps at SS | sign-off `clocks`, `make port-clocks` |
-| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | VDD 2.12%, VSS 2.56% | sign-off `ir`, `make ir-drop` |
-| Power at TT on the workload | reported | 60.7 mW | 63.2 mW | sign-off `power` |
+| Cells, synthesis and routed | planned 34,532 and 45,084 | 34,532 and 45,084 | 36,961 and 48,189 | sign-off `size`, `make vt-share` |
+| Utilization of the scan-inserted netlist | near 43.5%; final drop 47% | 43.6% (50.6% routed) | 46.4% (56.0% routed) | `check-floorplan`, `check-floorplan-final` |
+| Spare cells of the final drop | at least 1% of the routed cells, in clusters as planned | none | 650 (1.35%) in 25 clusters, 100 tie cells | `make spare-check` |
+| SLVT share of cells | at most 35% | 4.2% | 4.6% | `make vt-share` |
+| Setup, both modes, SS/TT/FF | no violation; final drop at least release 1.0.1's +27.3 ps at SS | +18.9 / +167.1 / +244.1 ps | +38.7 / +184.9 / +250.8 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +16.8 / +11.5 / +8.0 ps | sign-off `slack` |
+| Port registers from the mean clock arrival | within 48 ps | 11.3 ps at SS | 21.8 ps at SS | sign-off `clocks`, `make port-clocks` |
+| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | VDD 2.13%, VSS 2.55% | sign-off `ir`, `make ir-drop` |
+| Power at TT on the workload | reported | 60.7 mW | 63.0 mW | sign-off `power` |
 | DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Pins, pin order and floorplan of the final drop | as the base | | unchanged | sign-off `frozen`, `make floorplan-frozen`, `make lef-pins` |
 | Scan shift through all 16 chains | every bit | 512 bits a chain | 512 bits a chain | `make scan-shift` |
@@ -53,31 +57,36 @@ IR drop are estimates.
 
 ## Status
 
-Both revisions are signed off, in release 1.0.1 (commit a171233, tag
-`v1.0.1`). A fresh clone's `make signoff` on that commit rebuilt both
-layouts, passed both whole sign-offs in both modes at SS, TT and FF
-(SIGNOFF PASS) and every own check of both layouts, built both revisions'
-views and compared their pins, and exited 0. Both revisions then passed
-the sign-off command's release runs beside the locked limits and bench
-(run record Releases, section 5). The testbench (`tb/`) and the final
-drop's bench patch equal the locked copies and are not edited; a bench
-item that fails would be listed in `tb/pending`, which holds none.
+Release 1.0.1 (commit a171233, tag `v1.0.1`) is the last release whose
+fresh-clone run is recorded: both revisions signed off (run record
+Releases, section 5). On commit 3d429c2 the final drop with spare cells
+(release 1.2's design) passed its whole sign-off in both modes at SS, TT
+and FF (SIGNOFF PASS) and every own check, and the base revision rebuilt
+bit for bit as release 1.0.1's (run record Final Drop with Spare Cells).
+Release 1.2's fresh-clone and release runs are not yet recorded. The
+testbench (`tb/`) and the final drop's bench patch equal the locked
+copies and are not edited; a bench item that fails would be listed in
+`tb/pending`, which holds none.
 
 ### Known weaknesses
 
 Global routing ends over capacity on both revisions: the base layout by one
 track on one M6 gcell edge where the status bus leaves an SRAM column, the
-final drop on 763 gcells, most of them over pipe 1's west SRAM column
-(`make route-overflow`, `make route-overflow-final`; run record Closure,
-Base Revision, section 3). The tracks that the nets want across the SRAM
-columns exceed M6's free tracks over the SRAMs: 103 to 112% of them in the
-base and 115 to 128% in the final drop, whose whole cut at pipe 1's west
-column wants 105% (`make route-demand`). Global-route overflow is a figure
+final drop on 965 gcells in release 1.2 (763 in release 1.0.1), most of
+them over pipe 1's west SRAM column (`make route-overflow`, `make
+route-overflow-final`; run records Closure, Base Revision, section 3, and
+Final Drop with Spare Cells, section 5). The tracks that the nets want
+across the SRAM columns exceed M6's free tracks over the SRAMs: 103 to 112%
+of them in the base and up to 116% in release 1.2's final drop, whose whole
+cut at pipe 1's west column wants 105% (`make route-demand`). Global-route overflow is a figure
 of the flow, not a target of the specification, and is accepted for this
 release: detailed routing of both revisions is clean, and the sign-off
 routing, DRC and LVS checks pass on both. It costs free metal: little is
 left over pipe 1's west SRAM column of the final drop for a later metal
-change.
+change, and no spare cluster stands there. The clusters nearest it, in
+the port rows over pipe 1 and in the status band at x = 122 and 182 um,
+keep under 1.3 free M4 and M6 tracks per gcell on average
+(`runs/rce_final_spare_room.csv`).
 
 Revision 1.1 went at the cause. Each pipe kept its own copy of the
 configuration registers that it reads, the local tables were held in their
@@ -95,7 +104,9 @@ hold each pipe's whole logic in its strip.
 
 ## Release
 
-Release 1.0.1 is commit a171233, tagged `v1.0.1`. Its layouts, flow
+Release 1.0.1 is commit a171233, tagged `v1.0.1`, and `git checkout
+v1.0.1` followed by `make signoff` builds it again, with its final drop
+without spares. Its layouts, flow
 settings and RTL are those of release 1.0 (commit f1d9927, tag `v1.0`):
 the routed databases, DEF and netlists are bit for bit the same, and the
 GDS differs only in the dates of its records. It counts the global-route
@@ -142,6 +153,16 @@ fails the target. A layout rebuilt
 from the same commit is the same bit for bit, since every stage runs on
 eight threads.
 
+`make spare-table` writes the final drop's spare table and the free
+tracks of each layer at each cluster from its routed layout
+(`runs/rce_final_spares.csv`, `runs/rce_final_spare_room.csv`),
+`make spare-picture` the picture of its cells with each cluster framed
+(`runs/rce_final_spares.png`), and `make spare-check` holds the layout to
+the plan of the Block Specification, section 4.5 (`make spare-check-fails`
+shows it failing on eight bad copies of the layout and on a missing one).
+`make check-floorplan-final` runs the floorplan check on the final drop's
+own synthesis.
+
 `make bench-agree` runs the bench's workload and mix runs for one seed each
 in Verilator and in the four-state simulator and fails unless every figure
 that the bench prints is the same in both. It takes about a minute and a
@@ -162,10 +183,10 @@ holds every result and is never committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Reference model, testbench, four-state reset and scan shift benches, SRAM model (locked copies) |
 | `constraints/` | SDC by mode |
-| `flow/` | Flow settings and the floorplan, pin, macro, grid, scan and clock scripts |
+| `flow/` | Flow settings and the floorplan, pin, macro, grid, scan, clock and spare-cell scripts |
 | `scripts/` | The project's own checks and pictures |
 | `signoff/` | Sign-off configuration and locked limits |
-| `eco/` | The final drop as patches |
-| `runs/` | Run table, run records, pictures |
+| `eco/` | The final drop as patches, its ECO stage and the spare checks |
+| `runs/` | Run table, run records, pictures, the spare table (generated) |
 | `tools/` | Tool-specific make rules and scripts |
 | `tests/cases/` | Bad inputs that the project's checks must fail on |
