@@ -424,7 +424,7 @@ holds the layout to this section.
 The spares and their ties add 0.7% of the area less SRAMs. The final drop's
 scan-inserted netlist lands at 46.4% of that area, and with the spares at
 47.1%, against the 47% of the requirements for the netlist alone. The
-spares are 1.35% of the 48,188 placed standard cells of the routed final
+spares are 1.35% of the 48,189 placed standard cells of the routed final
 drop, fill, decap and taps left out.
 
 5. Power grid

@@ -1,13 +1,14 @@
 ..
    --------------------------------------------------------------------------
-   release.rst : release runs of both revisions, 1.0 and 1.0.1
+   release.rst : release runs of both revisions, 1.0 to 1.2
    --------------------------------------------------------------------------
 
 =====================
 Run Record: Releases
 =====================
 
-Sections 1 to 4 record release 1.0 and section 5 release 1.0.1.
+Sections 1 to 4 record release 1.0, section 5 release 1.0.1 and section 6
+release 1.2.
 
 1. What was run
 ===============
@@ -146,3 +147,70 @@ Both revisions are signed off. The tag ``v1.0.1`` marks commit a171233.
 Global routing still ends over the adjusted capacity, by 1 track on one M6
 edge in the base layout and on 763 gcells in the final drop, which is
 reported and accepted as a figure of the flow (README, Known weaknesses).
+
+6. Release 1.2
+==============
+
+6.1 From a clean checkout
+-------------------------
+
+Release 1.2 is commit ed56824. Its final drop carries the spare cells and
+the status hold ECO (run record Final Drop with Spare Cells), and its base
+revision is release 1.0.1's. ``make signoff`` ran in a fresh clone of that
+commit with an empty build folder, an empty home folder and eight threads,
+and exited 0 after 1 h 37 min. The base revision's routed database, DEF
+and netlist are bit for bit release 1.0.1's, and the final drop's, its ECO
+stage's database among them, bit for bit those of the run record. The
+verdict lines and the end of the run are listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ok:   build/rce/views/rce.lef and build/final/views/rce.lef: 1564 pins alike in name, direction, layer and shape
+   rce: 1 gcell over capacity after global routing (a figure of the flow, not a target)
+   final: 965 gcells over capacity after global routing (a figure of the flow, not a target)
+   exit 0
+
+Every own check of both layouts passed, the spare check among them, and
+each one's failing case failed. Both revisions' views were built and their
+pins compared.
+
+6.2 Release runs
+----------------
+
+Both revisions were then run whole with the release bars in that clone,
+one after the other, beside the locked limits and bench.
+
+.. code-block:: text
+
+   signoff run signoff/rce.toml --release --out build/signoff/rce-release -j 8
+   signoff run signoff/rce_final.toml --release --out build/signoff/rce_final-release -j 8
+
+Both passed every check that applies, the lock and the record included,
+with nothing open.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 241 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rce_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The final drop's record row is the one that its whole sign-off wrote on
+the layout of commit 3d429c2, which the clone rebuilt bit for bit. Each
+run took 26 to 27 minutes.
+
+6.3 Status
+----------
+
+Both revisions are signed off. The tag ``v1.2`` marks commit ed56824.
+Global routing ends over the adjusted capacity by 1 track on one M6 edge
+in the base layout and on 965 gcells in the final drop, which is reported
+and accepted as a figure of the flow (README, Known weaknesses).

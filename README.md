@@ -57,16 +57,18 @@ IR drop are estimates.
 
 ## Status
 
-Release 1.0.1 (commit a171233, tag `v1.0.1`) is the last release whose
-fresh-clone run is recorded: both revisions signed off (run record
-Releases, section 5). On commit 3d429c2 the final drop with spare cells
-(release 1.2's design) passed its whole sign-off in both modes at SS, TT
-and FF (SIGNOFF PASS) and every own check, and the base revision rebuilt
-bit for bit as release 1.0.1's (run record Final Drop with Spare Cells).
-Release 1.2's fresh-clone and release runs are not yet recorded. The
-testbench (`tb/`) and the final drop's bench patch equal the locked
-copies and are not edited; a bench item that fails would be listed in
-`tb/pending`, which holds none.
+Both revisions are signed off, in release 1.2 (commit ed56824, tag
+`v1.2`). A fresh clone's `make signoff` on that commit rebuilt both
+layouts, passed both whole sign-offs in both modes at SS, TT and FF
+(SIGNOFF PASS) and every own check of both layouts, the spare check among
+them, built both revisions' views and compared their pins, and exited 0.
+Both revisions then passed the sign-off command's release runs beside the
+locked limits and bench (run record Releases, section 6). The base
+revision is release 1.0.1's layout bit for bit; the final drop carries the
+spare cells and the status hold ECO (run record Final Drop with Spare
+Cells). The testbench (`tb/`) and the final drop's bench patch equal the
+locked copies and are not edited; a bench item that fails would be listed
+in `tb/pending`, which holds none.
 
 ### Known weaknesses
 
@@ -104,10 +106,17 @@ hold each pipe's whole logic in its strip.
 
 ## Release
 
-Release 1.0.1 is commit a171233, tagged `v1.0.1`, and `git checkout
-v1.0.1` followed by `make signoff` builds it again, with its final drop
-without spares. Its layouts, flow
-settings and RTL are those of release 1.0 (commit f1d9927, tag `v1.0`):
+Release 1.2 is commit ed56824, tagged `v1.2`. Its final drop is the
+tapeout database for a later metal-only change: 650 spare cells in 25
+clusters, placed by the final drop's flow after global placement, and the
+status inputs' hold cells trimmed by an ECO stage from extracted
+parasitics, which took setup at SS from +27.3 to +38.7 ps. Its base
+revision is release 1.0.1's layout, rebuilt bit for bit.
+
+Release 1.0.1 is commit a171233, tagged `v1.0.1`. `git checkout a171233`
+followed by `make signoff` builds it again, with its final drop without
+spares. Its layouts, flow settings and RTL are those of release 1.0
+(commit f1d9927, tag `v1.0`):
 the routed databases, DEF and netlists are bit for bit the same, and the
 GDS differs only in the dates of its records. It counts the global-route
 overflow as a reported figure rather than an own check, so both revisions
@@ -121,9 +130,15 @@ draws each random value in its own statement so that Verilator and the
 four-state simulator see the same figures for a seed, the constraints of
 both modes, the flow from synthesis to GDS on the frozen outline, the
 final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
-2 to 6, and the hand-off views of both revisions (Integration Notes, section 5).
+2 to 6, the hand-off views of both revisions (Integration Notes, section 5),
+and the final drop's spare cells with their table and check.
 
-Open: the global-route overflow of both revisions, under Known weaknesses.
+Open: the global-route overflow of both revisions, under Known weaknesses;
+no metal change has yet been made on the spares, so their use rests on the
+plan and the room table.
+
+The figures of this README come from the runs of commits 933d4e7 (base
+revision) and 3d429c2 (final drop), and release 1.2's runs on ed56824.
 
 ## Use
 
@@ -137,8 +152,8 @@ runs at `NONMIN_CANDIDATES` of 2 and 6 and the base bench runs that its
 sign-off leaves out, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check. From
-a clean clone with an empty home folder it passed in 18.4 minutes on
-commit 1c48aab.
+a clean clone with an empty home folder it passed in 21.4 minutes on
+commit ed56824, while a fresh clone's `make signoff` shared the machine.
 
 `make final` builds the base revision's routed layout and GDS, and
 `make final-layout` the final drop's, from the patched copy in the same
