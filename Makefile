@@ -72,6 +72,7 @@ include tools/flow.mk
 include tools/reset_x.mk
 include tools/scan_shift.mk
 include eco/final_drop.mk
+include eco/no_route.mk
 include tools/views.mk
 include tools/route_demand.mk
 
@@ -184,17 +185,19 @@ PORT_CLOCKS  = FINAL_DEF=$(BUILD)/final/rce.def SPEF_DIR=$(SIGNOFF_OUT)/parasiti
 OWN_CHECKS  := netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
                vt-share vt-share-fails ir-drop ir-drop-fails reset-x reset-x-fails
 
-.PHONY: signoff signoff-base signoff-final own-checks $(OWN_CHECKS) route-overflow route-overflow-fails
+.PHONY: signoff signoff-base signoff-final signoff-eco1 own-checks $(OWN_CHECKS) route-overflow route-overflow-fails
 
 # Both revisions, one whole sign-off at a time, then the views. Each command
 # runs first and its checks read its parasitics and figures. An open or
 # failed verdict does not stop them, but fails the target at the end. The
 # overflow reports print a figure of the flow and never fail the target.
-signoff: signoff-base signoff-final
+signoff: signoff-base signoff-final signoff-eco1
 	$(MAKE) --no-print-directory views lef-pins lef-pins-fails
 	-$(MAKE) --no-print-directory route-overflow route-overflow-final
 	test "$$(cat build/signoff/rce.status)" = 0 && test "$$(cat build/signoff/rce_final.status)" = 0 \
-	  && test "$$(cat build/signoff/rce.checks)" = 0 && test "$$(cat build/signoff/rce_final.checks)" = 0
+	  && test "$$(cat build/signoff/rce_eco1.status)" = 0 \
+	  && test "$$(cat build/signoff/rce.checks)" = 0 && test "$$(cat build/signoff/rce_final.checks)" = 0 \
+	  && test "$$(cat build/signoff/rce_eco1.checks)" = 0
 
 signoff-base: $(BUILD)/final/rce.odb
 	@mkdir -p $(SIGNOFF_OUT)
@@ -207,6 +210,12 @@ signoff-final: final-layout signoff-base
 	$(SIGNOFF) run signoff/rce_final.toml --out $(FINAL_SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce_final.log 2>&1; \
 	  echo $$? > build/signoff/rce_final.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce_final.log
 	$(MAKE) --no-print-directory -k own-checks-final; echo $$? > build/signoff/rce_final.checks
+
+signoff-eco1: eco1-layout signoff-final
+	@mkdir -p $(ECO1_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/rce_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce_eco1.log 2>&1; \
+	  echo $$? > build/signoff/rce_eco1.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce_eco1.log
+	$(MAKE) --no-print-directory -k own-checks-eco1; echo $$? > build/signoff/rce_eco1.checks
 
 own-checks: $(OWN_CHECKS)
 
@@ -319,27 +328,46 @@ floorplan-frozen-fails:
 	grep -m1 -E '^FAIL: \S+/missing.def is missing' $(FROZEN_CASES)/missing.log
 
 # =============================================================================
+# Own checks of the metal revision
+# =============================================================================
+
+ECO1_SIGNOFF_OUT ?= build/signoff/rce_eco1
+OWN_CHECKS_ECO1  := floorplan-frozen spare-check-eco1 spare-check-eco1-fails eco1-layers \
+                    $(filter-out reset-x reset-x-fails,$(OWN_CHECKS))
+
+.PHONY: own-checks-eco1
+
+# The base layout's checks and the spare check run on the metal revision's
+# layout and sign-off run, which they take as it stands.
+own-checks-eco1:
+	$(MAKE) --no-print-directory -k $(foreach file,eco/rce.odb final/rce.odb,-o $(ECO1)/$(file)) \
+	  BUILD=$(ECO1) FINAL_BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SCAN_CHAINS=$(ECO1)/patch/scan_chains.txt \
+	  $(OWN_CHECKS_ECO1)
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
 BASE_BUILD   ?= build/rce
 FINAL_BUILD  ?= build/final
+ECO1_BUILD   ?= build/eco1
 LAYOUT_FILES  = $(addprefix $(1)/final/rce.,odb def v gds)
 VIEW_FILES    = $(addprefix $(1)/views/,layout.sha rce.gds rce.v rce.lef rce_pins.txt rce_pin_order.tcl \
                   rce_func.sdc rce_shift.sdc rce_model.sdc \
                   $(foreach corner,$(VIEW_CORNERS),rce_$(corner).lib rce_$(corner).spef))
 LEF_PINS      = python3 scripts/check_lef_pins.py
 
-.PHONY: views views-base views-final lef-pins lef-pins-fails
+.PHONY: views views-base views-final views-eco1 lef-pins lef-pins-fails
 
 views-base: $(call VIEW_FILES,$(BASE_BUILD))
 views-final: $(call VIEW_FILES,$(FINAL_BUILD))
+views-eco1: $(call VIEW_FILES,$(ECO1_BUILD))
 
 # BUILD given on the command line names the one revision to write.
 ifeq ($(origin BUILD),command line)
 views: $(call VIEW_FILES,$(BUILD))
 else
-views: views-base views-final
+views: views-base views-final views-eco1
 endif
 
 # The views only read the layout, so it is no prerequisite, and make never
@@ -378,11 +406,13 @@ endif
 	grep -v -E '^\s*set_driving_cell' $< > $@
 	! grep -n set_driving_cell $@
 
-# Pins of the two revisions' abstracts, and of each against its layout. The
+# Pins of the revisions' abstracts, and of each against its layout. The
 # check builds no view, so a missing one fails it.
 lef-pins:
 	$(LEF_PINS) $(BASE_BUILD)/views/rce.lef $(BASE_BUILD)/final/rce.def \
 	  $(FINAL_BUILD)/views/rce.lef $(FINAL_BUILD)/final/rce.def
+	$(LEF_PINS) $(BASE_BUILD)/views/rce.lef $(BASE_BUILD)/final/rce.def \
+	  $(ECO1_BUILD)/views/rce.lef $(ECO1_BUILD)/final/rce.def
 
 # The check must fail on a copy of the base abstract with rsp_data[17] moved
 # along its edge, both against the base abstract and against the layout,

@@ -23,7 +23,10 @@ Its plan, with the sections that these rows cite, its RTL and the directed
 bench named in the last column are at commits b338b67, 20e102d and
 f37541e. Findings R22 to R28 come from a review of the spare-cell plan of
 the final drop (specification, section 4.5) against the requirements, made
-on the first layouts with spares. The last column names
+on the first layouts with spares. Findings R29 to R37 come from a review of
+the plan of the metal revision (STATUS.no_route), given the requirements,
+the Interface Datasheet and the RTL patch, made before its netlist or layout
+existed, with a directed simulation of the patched RTL. The last column names
 the bench run or flow run that covers a finding. Bench runs are named by
 their ``+test`` argument.
 
@@ -255,9 +258,9 @@ their ``+test`` argument.
        clear terms are not scan-tested.
      - Minor
      - Section 4.5 gives the stitch that the change itself makes and the
-       chain table that it updates.
-     - Open until a metal change uses a spare flip-flop; ``make
-       scan-shift`` on that change
+       chain table that it updates. The metal revision stitches its five
+       flip-flops (R31).
+     - ``make scan-shift`` on the metal revision's layout
    * - R27
      - A sticky flag set from four pipes needs two address decodes and a
        four-way OR, which the first kinds built only from NAND3 and NOR3
@@ -276,6 +279,83 @@ their ``+test`` argument.
      - Sections 3.5, 4.2 and 4.5 corrected; the reach is given with the
        clusters' extent.
      - Block Specification, sections 3.5, 4.2 and 4.5
+   * - R29
+     - The change asked for ID 0x5243_0101, which the final drop already
+       reports, so software could not tell the two revisions apart.
+     - Serious
+     - The metal revision reports 0x5243_0102 (datasheet, sections 5.6 and
+       9).
+     - ``no_route``; ``make eco1-bench-fails`` (the run fails on the final
+       drop's RTL on the ID)
+   * - R30
+     - The final drop's bench fails on the changed RTL: its ID check, the
+       STATUS value 0x3 expected after a parity error (whose no-route answer
+       now sets bit 2 too) and every random STATUS read, which compares bit 2.
+     - Serious
+     - The bench patch models the flag cycle by cycle, expects the new ID
+       and bit 2 after a parity error, and adds the ``no_route`` run.
+     - ``make eco1-bench-runs``; bench of the sign-off of ``rce_eco1``
+   * - R31
+     - The plan left the five new flip-flops on their ties, off the scan
+       chains, against section 4.5, so their set and clear terms had no scan
+       test and a capture of ``packet_low[2]`` read a flop that no pattern
+       controls.
+     - Serious
+     - Each new flip-flop joins the chain link ahead of the nearest chain
+       flop on its own clock leaf, with that flop's ``scan_en`` leaf net, and
+       the chain table gains it with one more inversion.
+     - ``make scan-shift`` on the metal revision; hold in the ``shift`` mode
+       of its sign-off
+   * - R32
+     - Each pipe's ``response_valid`` register sits at the north edge, up to
+       200 um from the configuration unit, twice the longest parity-error
+       path, and a metal change has only x1 and x2 cells to drive it.
+     - Minor
+     - The new logic is placed by logic depth, so the late clear and read
+       terms pass few cells near their sources and the early pipe terms take
+       the long wires. Only the pipes' new terms cross the block.
+     - Setup, slew and load at SS in the sign-off of ``rce_eco1``; paths
+       through the change in its run record
+   * - R33
+     - ``route_found`` may not exist as one net of the routed netlist, and
+       the plan's pipe clusters are up to 45 um from each pipe's select
+       output logic.
+     - Minor
+     - The patch script looks for a net equal to each reference net and
+       proves it by SAT; each pipe's flip-flop is the spare nearest the
+       driver of its data.
+     - Patch report of ``make eco1-patch`` (each ``response_found`` takes an
+       existing net, no gate)
+   * - R34
+     - New short paths (the clear and reset terms, a flag's own loop and the
+       new scan links) may miss hold at FF, and only spare buffers can delay
+       them.
+     - Minor
+     - Scan links stay on one clock leaf. Hold at FF is judged in both modes.
+     - Hold at FF in both modes of the sign-off of ``rce_eco1``
+   * - R35
+     - ``make spare-check`` fails on every spare that a change uses, since it
+       wants their inputs tied and outputs open.
+     - Minor
+     - The check takes the change's patch and holds each used pin to the net
+       that the patch names, and every other spare to the old rules.
+     - ``make spare-check-eco1``; ``spare-check-eco1-fails`` (the same layout
+       without the patch)
+   * - R36
+     - The datasheet defines the no-route answer by the own port number, the
+       RTL by the select stage's ``route_found``. While a write of ENGINE
+       takes effect the two can differ.
+     - Minor
+     - Section 9.1 leaves the flag free for such a response, as the window
+       of section 5.5 leaves the response.
+     - Scoreboard of the ``no_route`` and ``mix`` runs, which allow either
+       value in that window
+   * - R37
+     - The parity flag of a lookup sets one cycle before its no-route flag,
+       so a clear of both bits can meet one and not the other.
+     - Minor
+     - Section 9.1 says so.
+     - ``no_route`` (bits 1 and 2 cleared in both orders)
 
 2. Note on static IR drop
 =========================

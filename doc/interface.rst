@@ -390,6 +390,7 @@ Addr     Name        Access  Reset            Fields
 =======  ==========  ======  ===============  ===========================================================
 0x00     CTRL        RW      0                [0] enable: routing on, ports may accept requests
 0x01     STATUS      RO/W1C  0                [0] sweep_done (RO), [1] parity_error (write 1 to clear)
+                                                  [2] no_route (write 1 to clear), metal revision only
 0x02     ENGINE      RW      0                [1:0] engine_base
 0x03     LOCATION    RW      0                [8:0] group, [20:16] router
 0x04     TERMINAL    RW      0                [5:0] terminal_base, first terminal port of this router
@@ -397,11 +398,15 @@ Addr     Name        Access  Reset            Fields
 0x06     GLOBAL_HI   RW      0                [31:0] global ports 63 to 32
 0x07     ROUTING     RW      0                [5:0] nonmin_bias, [9:8] random_hops
 0x08     SEED        RW      0x0000_0001      [31:0] LFSR seed; a write reloads every pipe's LFSR
-0x0F     ID          RO      0x5243_0100      Engine identity and revision
+0x0F     ID          RO      see below        Engine identity and revision
 =======  ==========  ======  ===============  ===========================================================
 
 A parity error in the same cycle as a write that clears STATUS.parity_error
 leaves the flag set.
+
+ID reads 0x5243_0100 in the base revision, 0x5243_0101 in the final drop
+(section 8.1) and 0x5243_0102 in the metal revision (section 9). STATUS bit
+2 reads 0 in the base revision and the final drop.
 
 5.7 Table formats
 -----------------
@@ -476,6 +481,7 @@ Reset in mid-traffic                                 Requests in flight dropped 
 Reset in mid-packet                                  Packet dropped without an answer, stream resynchronized at last
 Clearing sweep                                       No request or packet is accepted until it ends
 Down bit set and cleared in one cycle (final drop)   The bit stays set (section 8.2)
+No-route response and a clear of STATUS.no_route     The flag stays set (section 9.1)
 ===================================================  ==============================================================
 
 8. Final drop: ordered delivery
@@ -545,3 +551,41 @@ so that no flow returns to an exit while its earlier packets may still be
 queued on another. At bring-up every port that was not yet alive is down,
 so software clears both registers once the links are up, before ordered
 traffic starts.
+
+9. Metal revision: no-route flag
+================================
+
+The metal revision is the final drop with one change, made in metal and
+vias alone on the final drop's layout: STATUS bit 2 and ID 0x5243_0102.
+Routing, response timing, pins and every other register are those of the
+final drop.
+
+9.1 STATUS.no_route
+-------------------
+
+STATUS bit 2, ``no_route``, is read-only, cleared by writing 1 and 0 after
+reset. It is set by every response that is the no-route answer of section
+2.3, whatever its cause: no eligible slot (sections 4.2 to 4.4 and 8.1), a
+table or local entry whose valid bit is clear, or a parity error. A
+response that a reset drops (section 6.1) leaves the flag 0 once that reset
+ends.
+
+The flag is set at the clock edge that starts the cycle in which the
+no-route response appears at its port, with ``rsp_valid`` high, so it is 1
+in that cycle. A ``REG_READ`` whose last word is accepted in cycle ``t``
+returns the STATUS fields as they stand in cycle ``t+3``. A ``REG_WRITE`` of
+STATUS whose last word is accepted in cycle ``t`` and whose data has bit 2
+set clears the flag at the edge that starts cycle ``t+4``, inside the window
+of section 5.5. A no-route response that appears at its port in cycle
+``t+4`` leaves the flag set, as for ``parity_error``. Bits 1 and 2 clear
+independently, each by its own data bit. A parity error sets
+``parity_error`` one cycle before its no-route response sets ``no_route``,
+so a clear of both can meet the one and not the other.
+
+A response counts as the no-route answer by the rule that chose it, so
+while a write of ENGINE takes effect (the window of section 5.5) a response
+that names the new own port number may or may not set the flag.
+
+The flag is on no scan chain. Scan shift may set it; the reset that follows
+scan clears it, as it clears every register.
+

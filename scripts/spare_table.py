@@ -513,7 +513,7 @@ def is_tie(driver, macros):
     return driver[0] != "PIN" and macros[driver[2]].kind.split()[-1] in TIE_CLASSES
 
 
-def check(kinds, clusters, layout, macros, spares, ties, strays):
+def check(kinds, clusters, layout, macros, spares, ties, strays, used):
     report = Report()
     units = layout.units
 
@@ -540,6 +540,10 @@ def check(kinds, clusters, layout, macros, spares, ties, strays):
             net = item.pins.get(pin)
             if macro.pins[pin][1] == "CLOCK":
                 clocks.append((item, pin, net))
+                continue
+            if pin in used.get(item.name, {}):
+                if net != used[item.name][pin]:
+                    problems.append(f"{item.name} {pin} is on net {net}, the change puts it on {used[item.name][pin]}")
                 continue
             held += 1
             if net is None:
@@ -589,8 +593,12 @@ def check(kinds, clusters, layout, macros, spares, ties, strays):
     for spare in spares:
         item = spare.item
         for pin in macros[item.master].outputs():
-            outputs += 1
             net = item.pins.get(pin)
+            if pin in used.get(item.name, {}):
+                if net != used[item.name][pin]:
+                    problems.append(f"{item.name} {pin} drives net {net}, the change puts it on {used[item.name][pin]}")
+                continue
+            outputs += 1
             if net is None:
                 continue
             others = [f"port {other}" if instance == "PIN" else f"{instance} {other}"
@@ -600,7 +608,8 @@ def check(kinds, clusters, layout, macros, spares, ties, strays):
                                 + ", ".join(others[:4]) + (f" and {len(others) - 4} more" if len(others) > 4 else ""))
     report.many(problems)
     if not problems:
-        report.ok(f"{outputs} outputs of spares open, none drives a load")
+        report.ok(f"{outputs} outputs of spares open, none drives a load"
+                  + (f"; {len(used)} spares used by the change, each pin on the net that it names" if used else ""))
 
     # Holding ties
     problems = []
@@ -695,6 +704,19 @@ def check(kinds, clusters, layout, macros, spares, ties, strays):
     return report
 
 
+def read_used(path):
+    """Pins of spares that a metal change's patch connects, with their nets."""
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "connect" and fields[1].startswith("spare_"):
+                used.setdefault(fields[1], {})[fields[2]] = fields[3]
+    if not used:
+        raise InputError(f"{path} uses no spare")
+    return used
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -707,6 +729,7 @@ parser.add_argument("--grid", help="congestion grid of the last global route")
 parser.add_argument("--table", help="spare table to write")
 parser.add_argument("--room", help="free tracks at each cluster to write")
 parser.add_argument("--check", action="store_true", help="check the spares instead of writing tables")
+parser.add_argument("--used", help="patch of a metal change, whose spares are checked against it")
 arguments = parser.parse_args()
 if not arguments.check and not (arguments.table and arguments.room and arguments.grid):
     parser.error("give --check, or --table, --room and --grid")
@@ -716,6 +739,7 @@ try:
     macros = read_lefs(arguments.lef)
     layout = read_layout(arguments.layout)
     grid = read_grid(arguments.grid) if not arguments.check else None
+    used = read_used(arguments.used) if arguments.used else {}
 except (OSError, UnicodeDecodeError, InputError) as error:
     print(f"FAIL: {error}")
     print("spare_table: 1 failure")
@@ -724,7 +748,7 @@ except (OSError, UnicodeDecodeError, InputError) as error:
 spares, ties, strays = find_spares(layout, kinds, clusters)
 
 if arguments.check:
-    report = check(kinds, clusters, layout, macros, spares, ties, strays)
+    report = check(kinds, clusters, layout, macros, spares, ties, strays, used)
     print(f"spare_table: {count_of(report.failures, 'failure')}")
     sys.exit(1 if report.failures else 0)
 

@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# no_route.mk : patched copies, reference netlist and metal change of the
+#               STATUS.no_route revision
+# -----------------------------------------------------------------------------
+
+ECO1           ?= build/eco1
+ECO1_DESIGN    := designs/rce_eco1.json
+ECO1_RTL_PATCH := eco/no_route/rtl.patch
+ECO1_TB_PATCH  := eco/no_route/tb.patch
+ECO1_RTL_FILES  = $(addprefix $(ECO1)/,$(RTL_FILES))
+ECO1_TB_FILES   = $(addprefix $(ECO1)/,$(BENCH_FILES))
+
+.PHONY: eco1-rtl eco1-synth
+
+# =============================================================================
+# Patched copies
+# =============================================================================
+
+# The change is a patch over the final drop's patched copy, so that the
+# final drop and the base revision rebuild unchanged.
+$(ECO1)/inputs.sha: $(FINAL)/patched FORCE
+	$(call content_stamp,$(FINAL_RTL_FILES) $(FINAL_TB_FILES) $(ECO1_RTL_PATCH) $(wildcard $(ECO1_TB_PATCH)),)
+
+$(ECO1)/patched: $(ECO1)/inputs.sha
+	rm -rf $(ECO1)/rtl $(ECO1)/tb $@
+	mkdir -p $(ECO1)
+	cd $(FINAL) && cp --parents $(RTL_FILES) $(BENCH_FILES) $(abspath $(ECO1))/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1) -i $(abspath $(ECO1_RTL_PATCH))
+	if [ -f $(ECO1_TB_PATCH) ]; then \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1) -i $(abspath $(ECO1_TB_PATCH)); fi
+	touch $@
+
+eco1-rtl: $(ECO1)/patched
+
+# =============================================================================
+# Reference netlist
+# =============================================================================
+
+# The project's synthesis rule and settings on the changed RTL. Its netlist
+# is the reference of the change; it is never laid out.
+eco1-synth: $(ECO1)/patched
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL_FILES)"
+
+# =============================================================================
+# Patch
+# =============================================================================
+
+# The registers that the change adds or changes, and their logic mapped onto
+# the final drop's spare cells, proved against the reference.
+ECO1_PREFIX  := eco1
+ECO1_LIBS     = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+$(ECO1)/patch/inputs.sha: $(ECO1)/synth/rce.v FORCE
+	$(call content_stamp,$(ECO1)/synth/rce.v $(FINAL)/final/rce.v $(FINAL)/final/rce.def runs/rce_final_spares.csv \
+	  $(FINAL)/place/scan_chains.txt scripts/eco_patch.py,$(ECO1_PREFIX) threads $(NUM_CORES))
+
+# The new registers join the scan chains, whose table the patch rewrites.
+$(ECO1)/patch/patch.txt: $(ECO1)/patch/inputs.sha
+	python3 scripts/eco_patch.py --liberty $(ECO1_LIBS) --reference $(ECO1)/synth/rce.v \
+	  --routed $(FINAL)/final/rce.v --def $(FINAL)/final/rce.def --spares runs/rce_final_spares.csv \
+	  --chains $(FINAL)/place/scan_chains.txt --chains-out $(@D)/scan_chains.txt --threads $(NUM_CORES) \
+	  --inserted 'scan_out*' --prefix $(ECO1_PREFIX) --report $(@D)/report.txt --patch $@ \
+	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	grep -E '^(added|changed|patch:|spares used|proved|FAIL)' $(@D)/report.txt
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+$(ECO1)/eco/inputs.sha: $(ECO1)/patch/patch.txt FORCE
+	$(call content_stamp,$(FINAL)/final/rce.odb $(ECO1)/patch/patch.txt eco/no_route/metal_change.tcl \
+	  flow/rce_rc.tcl flow/rce_route_layers.tcl constraints/rce_func.sdc tools/no_route.mk,threads $(NUM_CORES))
+
+$(ECO1)/final/inputs.sha: $(ECO1)/eco/rce.odb FORCE
+	$(call content_stamp,$(ECO1)/eco/rce.odb $(FINAL)/route/rce.sdc $(FLOW_FILES) tools/no_route.mk tools/report_stage.tcl,threads $(NUM_CORES))
+
+.PHONY: eco1-patch eco1-layout
+eco1-patch: $(ECO1)/patch/patch.txt
+eco1-layout: $(ECO1)/final/rce.odb
+
+include tools/no_route.mk
+
+# =============================================================================
+# Checks of the changed layout
+# =============================================================================
+
+.PHONY: spare-check-eco1 spare-check-eco1-fails eco1-layers
+
+# The spares that the change leaves must still be spares, and those that it
+# uses must be wired as the patch says.
+spare-check-eco1:
+	$(SPARE_TABLE) --def $(ECO1)/final/rce.def --check --used $(ECO1)/patch/patch.txt
+
+# Without the patch the same layout must fail, on a used spare's input.
+spare-check-eco1-fails:
+	@if $(SPARE_TABLE) --def $(ECO1)/final/rce.def --check > $(ECO1)/spare_check_unlisted.log 2>&1; then \
+	  echo "the spare check passed used spares that no patch lists"; exit 1; fi
+	grep -m1 -E '^FAIL: spare_\S+ \S+ is on net $(ECO1_PREFIX)_net_[0-9]+, driven by .*not only by a tie cell' \
+	  $(ECO1)/spare_check_unlisted.log
+
+# Routing shapes of each layer against the final drop's: the masks that the
+# change costs
+eco1-layers:
+	python3 scripts/layer_diff.py $(FINAL)/final/rce.def $(ECO1)/final/rce.def --held M1 | tee $(ECO1)/layers.txt
+include eco/no_route_bench.mk
