@@ -332,7 +332,7 @@ floorplan-frozen-fails:
 # =============================================================================
 
 ECO1_SIGNOFF_OUT ?= build/signoff/rce_eco1
-OWN_CHECKS_ECO1  := floorplan-frozen spare-check-eco1 spare-check-eco1-fails eco1-layers \
+OWN_CHECKS_ECO1  := floorplan-frozen eco1-patch-fails spare-check-eco1 spare-check-eco1-fails eco1-layers \
                     $(filter-out reset-x reset-x-fails,$(OWN_CHECKS))
 
 .PHONY: own-checks-eco1
@@ -496,5 +496,6 @@ function:
 	$(SIGNOFF) run signoff/rce.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff-function -j $(NUM_CORES)
 
-ci: function reset-x reset-x-fails final-range final-extra place check-placed check-placed-fails \
+ci: function reset-x reset-x-fails final-range final-extra eco1-bench-runs eco1-range eco1-bench-fails eco1-mutants \
+    place check-placed check-placed-fails \
     check-floorplan check-floorplan-fails equivalence early

@@ -29,7 +29,9 @@ their units, so that the floorplan scripts can find each pipe's cells.
 Two revisions are delivered. The base revision ignores the ``ordered``
 request bit. The final drop adds the ordered-delivery class to the select
 stage (Interface Datasheet, section 8) and is implemented in the same
-outline with the same pins.
+outline with the same pins. The metal revision is the final drop's layout
+with the STATUS.no_route flag wired from its spare cells in metal and vias
+(Interface Datasheet, section 9, and section 4.6 below).
 
 2. Sizing
 =========
@@ -213,8 +215,9 @@ by location after global placement into 16 chains, chains 0 to 7 with their
 pins on the west edge and 8 to 15 on the east edge. The base revision has
 chains of 387 to 390 of its 6,216 flip-flops, the final drop chains of 411
 to 413 of its 6,586. The final drop's spare flip-flops are on no chain
-(section 4.5). No chain
-ends on the first stage of the reset synchronizer. ``scan_en`` is buffered
+(section 4.5). The metal revision puts its five new flip-flops on chains 0,
+5, 7, 11 and 14, one each, which gives chains of 411 to 414 of 6,591. No
+chain ends on the first stage of the reset synchronizer. ``scan_en`` is buffered
 as a tree. While ``test_mode`` is 1 the SRAM enables are held off.
 
 4. Floorplan
@@ -426,6 +429,50 @@ scan-inserted netlist lands at 46.4% of that area, and with the spares at
 47.1%, against the 47% of the requirements for the netlist alone. The
 spares are 1.35% of the 48,189 placed standard cells of the routed final
 drop, fill, decap and taps left out.
+
+4.6 Metal changes
+-----------------
+
+A metal change keeps every cell of the final drop's routed layout, fill
+included, where it is and as it is, and rewires spare cells and existing
+logic in metal and vias. It is made in four steps, each a make target that
+runs from committed files.
+
+1. The change is written as an RTL patch, with a bench patch that tests it,
+   over the final drop's patched copy. Both patches go in a folder of their
+   own under ``eco/``.
+2. The changed RTL is synthesized with the flow's own settings. That
+   netlist is the reference, and it is never laid out.
+3. A script (``scripts/eco_patch.py``) compares the reference with the
+   routed netlist register by register, both simulated and then proved by
+   SAT over shared register states. It lists the registers added and the
+   registers whose next state changed. For a changed register it first
+   looks for the new data as a function of the old data net and at most two
+   more nets (an added register's output among them), so that the change
+   reuses the terms that the layout already has. Otherwise, and for an
+   added register, it copies the reference's gates back to the nearest nets
+   that the layout has, each proved equal. The gates are mapped onto the
+   spare kinds, one cell or two where one does not suffice, and placed by
+   the logic depth of their inputs, so that late signals pass few cells.
+   Each gate takes the nearest free spare of its kind, latest first. An added
+   register takes a spare flip-flop and joins the scan chain ahead of a near
+   chain flop on the same clock leaf. The script proves every added and
+   changed register of the patched netlist equal to the reference and
+   writes the patch as a list of new nets and pins to move.
+4. A metal stage in the router's session moves each pin of the patch, so a
+   used spare input leaves its tie net, routes the changed nets
+   incrementally and writes the database. The flow's last stage writes the
+   DEF, netlist and GDS from it.
+
+The change is signed off with the final drop's limits and modes, with the
+reference as the synthesized netlist and a frozen table that holds base
+layers, pins, pin order and outline to the final drop's database.
+
+The metal revision adds STATUS.no_route. Each pipe's select stage gets a
+register of whether the response holds a route, loaded in every cycle, and
+the configuration unit a sticky flag set by any pipe's valid response
+without a route, cleared by a STATUS write with bit 2, and read in bit 2.
+The ID becomes 0x5243_0102.
 
 5. Power grid
 =============

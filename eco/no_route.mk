@@ -76,9 +76,21 @@ $(ECO1)/eco/inputs.sha: $(ECO1)/patch/patch.txt FORCE
 $(ECO1)/final/inputs.sha: $(ECO1)/eco/rce.odb FORCE
 	$(call content_stamp,$(ECO1)/eco/rce.odb $(FINAL)/route/rce.sdc $(FLOW_FILES) tools/no_route.mk tools/report_stage.tcl,threads $(NUM_CORES))
 
-.PHONY: eco1-patch eco1-layout
+.PHONY: eco1-patch eco1-patch-fails eco1-layout
 eco1-patch: $(ECO1)/patch/patch.txt
 eco1-layout: $(ECO1)/final/rce.odb
+
+# The proof must fail on a copy of the patch with the data nets of two
+# changed registers swapped.
+eco1-patch-fails: $(ECO1)/patch/patch.txt
+	awk -f tests/cases/eco_patch/swapped_data.awk $< > $(ECO1)/patch/swapped_data.txt
+	! cmp -s $< $(ECO1)/patch/swapped_data.txt
+	@if python3 scripts/eco_patch.py --liberty $(ECO1_LIBS) --reference $(ECO1)/synth/rce.v \
+	  --routed $(FINAL)/final/rce.v --def $(FINAL)/final/rce.def --spares runs/rce_final_spares.csv \
+	  --inserted 'scan_out*' --threads $(NUM_CORES) --report $(ECO1)/patch/swapped_data.log \
+	  --verify $(ECO1)/patch/swapped_data.txt > $(ECO1)/patch/swapped_data.out 2>&1; then \
+	  echo "the patch proof passed swapped data nets"; exit 1; fi
+	grep -m1 -F 'FAIL: u_config.packet_low[0]$$_SDFF_PP0_ differs from the reference after the patch' $(ECO1)/patch/swapped_data.log
 
 include tools/no_route.mk
 

@@ -591,13 +591,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
     parser.add_argument("--spares", required=True, help="spare table (CSV)")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", help="patch file to write")
+    parser.add_argument("--verify", help="patch file to prove instead of deriving one")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--chains", help="scan chains of the layout; the new registers join them")
     parser.add_argument("--chains-out", help="scan chains with the new registers")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that only the layout drives (patterns)")
     arguments = parser.parse_args()
+    if not arguments.patch and not arguments.verify:
+        parser.error("give --patch or --verify")
 
     cells = read_liberty(arguments.liberty)
     reference = Netlist(arguments.reference, cells)
@@ -666,6 +669,15 @@ def main():
     if removed or outputs_changed:
         raise SystemExit("the patch maps only added and changed registers")
 
+    # A given patch is only proved
+    if arguments.verify:
+        lines, register_of_spare = read_patch(arguments.verify)
+        failed = prove_patch(lines, register_of_spare, cells, model, new, new_registers, routed, added + changed, say)
+        Path(arguments.report).write_text("\n".join(report) + "\n")
+        if failed:
+            raise SystemExit(f"{failed} registers differ after the patch")
+        return
+
     # Existing nets by signature, both polarities
     existing = {}
     for net, value in old.value.items():
@@ -686,9 +698,11 @@ def main():
             return cut[net]
         found = None
         others = []
+        tried = 0
         for candidate, inverted in sorted(existing.get(signature(new.value[net]), []), key=preference):
-            if found and (inverted != found[1] or len(others) >= 64):
+            if found and (inverted != found[1] or tried >= 64):
                 continue
+            tried += 1 if found else 0
             literal = -old.literal[candidate] if inverted else old.literal[candidate]
             if not model.differ(new.literal[net], literal):
                 if found:
@@ -1209,17 +1223,27 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         anchors[item] = [anchor for signal in inputs_of[item] if signal[0] == "layout"
                          for anchor in layout_anchors(signal[1])] + fixed_loads.get(item, [])
     position = {item: (weighted(anchors[item]) if anchors[item] else None) for item in items}
-    for _ in range(100):
-        for item in items:
-            points = list(anchors[item])
-            points += [(position[signal], (1 + signal_depth(signal)) ** 2) for signal in inputs_of[item] if position.get(signal)]
-            points += [(position[load], 1) for load in loads_of.get(item, []) if position.get(load)]
-            if points:
-                position[item] = weighted(points)
 
+    def relax(rounds, fixed):
+        for _ in range(rounds):
+            for item in items:
+                if item in fixed:
+                    continue
+                points = list(anchors[item])
+                points += [(position[signal], (1 + signal_depth(signal)) ** 2)
+                           for signal in inputs_of[item] if position.get(signal)]
+                points += [(position[load], 1) for load in loads_of.get(item, []) if position.get(load)]
+                if points:
+                    position[item] = weighted(points)
+
+    # The latest cell takes its spare first, and the others are placed again
+    # round the spares taken, so that a chain of new cells stays together.
+    relax(100, set())
     used = set()
     chosen = {}
-    for item in items:
+    while len(chosen) < len(items):
+        item = max((item for item in items if item not in chosen),
+                   key=lambda item: (signal_depth(item) if item[0] == "cell" else 0, str(item)))
         kind = "dff" if item[0] == "flop" else next(cell["kind"] for cell in cells_out if cell["id"] == item)
         place = position[item]
         if place is None:
@@ -1231,6 +1255,8 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         distance, name = options[0]
         used.add(name)
         chosen[item] = (name, distance, place)
+        position[item] = (spares[name][2], spares[name][3])
+        relax(30, set(chosen))
 
     # Nets: one new net for each new output
     net_of_item = {item: f"{arguments.prefix}_net_{index}" for index, item in enumerate(items)}
@@ -1304,6 +1330,8 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         write_chains(arguments.chains_out, chains, arguments.chains)
 
     Path(arguments.patch).write_text("# generated by scripts/eco_patch.py from the reference and routed netlists, do not edit\n"
+                                     + "".join(f"#register\t{chosen[('flop', flop['register'])][0]}\t{flop['register']}\n"
+                                               for flop in flops)
                                      + "".join("\t".join(line) + "\n" for line in lines))
 
     say(f"spares used: {len(items)}")
@@ -1315,7 +1343,31 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
     for spare, register, index, member, distance in stitched:
         say(f"  {spare} ({register}) joins chain {index} ahead of {member}, {distance:.1f} um away")
 
-    # Proof: the patched layout's added and changed registers against the reference
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    register_of_spare = {chosen[("flop", flop["register"])][0]: flop["register"] for flop in flops}
+    failed = prove_patch(lines, register_of_spare, cells, model, new, new_registers, routed, added + changed, say)
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    if failed:
+        raise SystemExit(f"{failed} registers differ after the patch")
+
+
+def read_patch(path):
+    """Lines of a patch file, and the register that each spare flip-flop
+    becomes."""
+    lines, registers = [], {}
+    with open(path) as handle:
+        for text in handle:
+            fields = text.rstrip("\n").split("\t")
+            if fields[0] == "#register":
+                registers[fields[1]] = fields[2]
+            elif fields[0] in ("net", "connect"):
+                lines.append(tuple(fields))
+    return lines, registers
+
+
+def prove_patch(lines, register_of_spare, cells, model, new, new_registers, routed, names, say):
+    """The patched layout's added and changed registers against the
+    reference; returns the number that differ."""
     patched = Netlist.__new__(Netlist)
     patched.path = "patched layout"
     patched.inputs, patched.outputs = routed.inputs, routed.outputs
@@ -1324,22 +1376,31 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
     patched.driver, patched.loads = {}, {}
     for line in lines:
         if line[0] == "connect":
+            if line[1] not in patched.instances:
+                say(f"FAIL: the patch names cell {line[1]}, which the layout lacks")
+                return 1
             patched.instances[line[1]][1][line[2]] = line[3]
-    for flop in flops:
-        patched.instances[flop["register"]] = patched.instances.pop(chosen[("flop", flop["register"])][0])
-    patched.link(cells)
-    proof = Design(patched, model, "patched")
+    for spare, register in register_of_spare.items():
+        patched.instances[register] = patched.instances.pop(spare)
     failed = 0
-    for name in added + changed:
+    try:
+        patched.link(cells)
+        proof = Design(patched, model, "patched")
+    except ValueError as error:
+        say(f"FAIL: the patched layout cannot be read: {error}")
+        return 1
+    for name in names:
+        if name not in patched.instances:
+            say(f"FAIL: {name} has no cell after the patch")
+            failed += 1
+            continue
         master, pins = patched.instances[name]
         if model.differ(new.literal[new_registers[name]], proof.literal[pins["D"]]):
             say(f"FAIL: {name} differs from the reference after the patch")
             failed += 1
         else:
             say(f"proved: {name} equals the reference after the patch")
-    Path(arguments.report).write_text("\n".join(report) + "\n")
-    if failed:
-        raise SystemExit(f"{failed} registers differ after the patch")
+    return failed
 
 
 def read_chains(path):
