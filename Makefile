@@ -187,7 +187,10 @@ OWN_CHECKS  := netlist-names netlist-names-fails scan-shift scan-shift-fails por
 
 .PHONY: signoff signoff-base signoff-final signoff-eco1 own-checks $(OWN_CHECKS) route-overflow route-overflow-fails
 
-# Both revisions, one whole sign-off at a time, then the views. Each command
+# SIGNOFF_FLAGS=--release makes each sign-off a release run.
+SIGNOFF_FLAGS ?=
+
+# The three layouts, one whole sign-off at a time, then the views. Each command
 # runs first and its checks read its parasitics and figures. An open or
 # failed verdict does not stop them, but fails the target at the end. The
 # overflow reports print a figure of the flow and never fail the target.
@@ -201,19 +204,19 @@ signoff: signoff-base signoff-final signoff-eco1
 
 signoff-base: $(BUILD)/final/rce.odb
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/rce.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce.log 2>&1; \
+	$(SIGNOFF) run signoff/rce.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff/rce.log 2>&1; \
 	  echo $$? > build/signoff/rce.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce.log
 	$(MAKE) --no-print-directory -k own-checks; echo $$? > build/signoff/rce.checks
 
 signoff-final: final-layout signoff-base
 	@mkdir -p $(FINAL_SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/rce_final.toml --out $(FINAL_SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce_final.log 2>&1; \
+	$(SIGNOFF) run signoff/rce_final.toml --out $(FINAL_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff/rce_final.log 2>&1; \
 	  echo $$? > build/signoff/rce_final.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce_final.log
 	$(MAKE) --no-print-directory -k own-checks-final; echo $$? > build/signoff/rce_final.checks
 
 signoff-eco1: eco1-layout signoff-final
 	@mkdir -p $(ECO1_SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/rce_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(NUM_CORES) > build/signoff/rce_eco1.log 2>&1; \
+	$(SIGNOFF) run signoff/rce_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff/rce_eco1.log 2>&1; \
 	  echo $$? > build/signoff/rce_eco1.status; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' build/signoff/rce_eco1.log
 	$(MAKE) --no-print-directory -k own-checks-eco1; echo $$? > build/signoff/rce_eco1.checks
 

@@ -128,6 +128,15 @@ leaves, so they add load to the tree but no port, arc or path to the
 views. The spare table and the free tracks at each cluster are committed
 with the run records.
 
+The metal revision is built into ``build/eco1`` and its views into
+``build/eco1/views``. Its base layers, pins and outline are the final
+drop's, so the chip keeps the final drop's masks below the first via and
+the same abstract pins (``make lef-pins``). It reads STATUS bit 2 and ID
+0x5243_0102, and its five new flip-flops are on the scan chains, so
+chains 0, 5, 7, 11 and 14 are one flip-flop and one inversion longer than
+the final drop's, which the chain table of its build records. Software
+that tells the revisions apart reads ID.
+
 5.1 Timing model
 ----------------
 

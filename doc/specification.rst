@@ -449,16 +449,21 @@ runs from committed files.
    registers whose next state changed. For a changed register it first
    looks for the new data as a function of the old data net and at most two
    more nets (an added register's output among them), so that the change
-   reuses the terms that the layout already has. Otherwise, and for an
-   added register, it copies the reference's gates back to the nearest nets
-   that the layout has, each proved equal. The gates are mapped onto the
-   spare kinds, one cell or two where one does not suffice, and placed by
-   the logic depth of their inputs, so that late signals pass few cells.
-   Each gate takes the nearest free spare of its kind, latest first. An added
-   register takes a spare flip-flop and joins the scan chain ahead of a near
-   chain flop on the same clock leaf. The script proves every added and
-   changed register of the patched netlist equal to the reference and
-   writes the patch as a list of new nets and pins to move.
+   reuses the terms that the layout already has. For an added register it
+   takes the reference's logic back to the nearest nets that the layout
+   has, each proved equal, as one function, and builds it again from spare
+   kinds one cell at a time over the nearest inputs first, so that the
+   terms of one place are joined there. Logic of more than 14 inputs, and a
+   changed register with no such form, is copied gate by gate instead. The
+   cells are placed by the logic depth of their inputs, so that late
+   signals pass few cells, and each takes the nearest free spare of its
+   kind, latest first. A wire longer than its driver's reach (25 um from a
+   spare flip-flop, 50 um from an x1 cell or a net of the layout, 80 um from
+   an x2 cell) gets spare buffers. An added register takes a spare
+   flip-flop and joins the scan chain ahead of a near chain flop on the same
+   clock leaf. The script proves every added and changed register of the
+   patched netlist equal to the reference and writes the patch as a list of
+   new nets and pins to move.
 4. A metal stage in the router's session moves each pin of the patch, so a
    used spare input leaves its tie net, routes the changed nets
    incrementally and writes the database. The flow's last stage writes the

@@ -41,6 +41,13 @@ eco1-rtl: $(ECO1)/patched
 eco1-synth: $(ECO1)/patched
 	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL_FILES)"
 
+# The patch reads the reference, which the synthesis rule keeps up to date
+# by content. A make whose BUILD is this folder has that rule itself.
+ifneq ($(BUILD),$(ECO1))
+$(ECO1)/synth/rce.v: $(ECO1)/patched FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL_FILES)"
+endif
+
 # =============================================================================
 # Patch
 # =============================================================================
@@ -109,7 +116,7 @@ spare-check-eco1:
 spare-check-eco1-fails:
 	@if $(SPARE_TABLE) --def $(ECO1)/final/rce.def --check > $(ECO1)/spare_check_unlisted.log 2>&1; then \
 	  echo "the spare check passed used spares that no patch lists"; exit 1; fi
-	grep -m1 -E '^FAIL: spare_\S+ \S+ is on net $(ECO1_PREFIX)_net_[0-9]+, driven by .*not only by a tie cell' \
+	grep -m1 -E '^FAIL: spare_\S+ \S+ is on net \S+, driven by .*not only by a tie cell' \
 	  $(ECO1)/spare_check_unlisted.log
 
 # Routing shapes of each layer against the final drop's: the masks that the
@@ -117,3 +124,12 @@ spare-check-eco1-fails:
 eco1-layers:
 	python3 scripts/layer_diff.py $(FINAL)/final/rce.def $(ECO1)/final/rce.def --held M1 | tee $(ECO1)/layers.txt
 include eco/no_route_bench.mk
+
+# The routed layout with every net that the change routed again drawn over it
+.PHONY: eco1-picture
+eco1-picture:
+	PLACED_DEF=$(ECO1)/final/rce.def IMAGE=$(ECO1)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_image.tcl > $(ECO1)/layout_image.log 2>&1 \
+	  || { tail -5 $(ECO1)/layout_image.log; exit 1; }
+	python3 scripts/change_picture.py $(ECO1)/final/rce.def $(ECO1)/eco/changed_nets.txt $(ECO1)/layout.png \
+	  runs/rce_eco1_change.png

@@ -35,6 +35,9 @@ COMPARE = None
 CELL_NUMBERS = itertools.count()
 DEPTH = {}
 ALTERNATIVES = {}
+REACH_UM = 50.0
+REACH_STRONG_UM = 80.0
+REACH_FLOP_UM = 25.0
 
 # =============================================================================
 # Liberty
@@ -776,10 +779,102 @@ def main():
             cells_out.append(cell)
         return output
 
+    # An added register's logic is taken whole as one function of the nets
+    # where it meets the layout, and built again from spares pair by pair,
+    # nearest inputs first, so that terms from one place are joined there
+    # and one wire leaves it. Logic too wide for that is copied gate by gate.
+    places = read_places(arguments.def_file)
+
+    def anchor(signal):
+        if signal[0] == "layout":
+            driver = routed.driver.get(signal[1])
+            return places.get(driver[0]) if driver else None
+        if signal[0] == "flop":
+            data = reference.instances[signal[1]][1]["D"]
+            found = find_existing(data)
+            return anchor(("layout", found[0])) if found else None
+        return None
+
+    def cone_function(net):
+        inputs, order, seen = [], [], set()
+
+        def visit(current):
+            if current in seen:
+                return
+            seen.add(current)
+            if current.startswith("1'b") or current in flop_output:
+                return
+            found = find_existing(current)
+            if found:
+                return
+            driver = reference.driver.get(current)
+            if driver is None or cells[reference.instances[driver[0]][0]]["sequential"]:
+                raise SystemExit(f"reference net {current} has no equal in the layout and no gate to build it from")
+            master, pins = reference.instances[driver[0]]
+            for pin, other in pins.items():
+                if pin_direction(cells, master, pin) != "output":
+                    visit(other)
+            order.append(driver)
+
+        visit(net)
+        leaves = sorted(current for current in seen if not current.startswith("1'b")
+                        and (current in flop_output or find_existing(current)))
+        if len(leaves) > 14:
+            return None
+        rows = 1 << len(leaves)
+        index = np.arange(rows, dtype=np.uint64)
+        values = {"1'b0": np.zeros(rows, bool), "1'b1": np.ones(rows, bool)}
+        sources = []
+        for position, leaf in enumerate(leaves):
+            column = ((index >> np.uint64(position)) & np.uint64(1)).astype(bool)
+            if leaf in flop_output:
+                sources.append(("flop", flop_output[leaf]))
+                values[leaf] = column
+            else:
+                name, inverted = find_existing(leaf)
+                sources.append(("layout", name))
+                values[leaf] = ~column if inverted else column
+        for instance, pin in order:
+            master, pins = reference.instances[instance]
+            tree = model.tree(master, pin)
+            inputs_of_gate = {p: values[n] for p, n in pins.items() if pin_direction(cells, master, p) != "output"}
+            values[pins[pin]] = evaluate_bool(tree, inputs_of_gate)
+        table = int(sum(int(bit) << row for row, bit in enumerate(values[net])))
+        return table, sources
+
+    def build_local(net, origin):
+        collapsed = cone_function(net)
+        if collapsed is None:
+            return None
+        table, sources = collapsed
+        table, sources = reduce_support(table, sources)
+        points = [anchor(source) for source in sources]
+        while True:
+            if len(sources) <= 4:
+                mapped = map_function(library, table, sources)
+                if len(mapped[0]) <= 2:
+                    return new_cells(mapped, origin)
+            step = join_nearest(library, table, sources, points)
+            if step is None:
+                return new_cells(map_function(library, table, sources), origin) if len(sources) <= 4 else None
+            subset, inner, table = step
+            kind, assignment, output = inner
+            pins = {pin: (sources[subset[index]] if index >= 0 else ("const", 0)) for pin, index in assignment.items()}
+            identifier = ("cell", f"c{next(CELL_NUMBERS)}")
+            DEPTH[identifier] = 1 + max(signal_depth(sources[index]) for index in subset)
+            cells_out.append({"id": identifier, "kind": kind, "pins": pins, "out_pin": output, "origin": origin})
+            joined = [points[index] for index in subset if points[index]]
+            rest = [index for index in range(len(sources)) if index not in subset]
+            sources = [sources[index] for index in rest] + [identifier]
+            points = [points[index] for index in rest] + [weighted([(point, 1) for point in joined]) if joined else None]
+
     flops = []
     for name in added:
         master, pins = reference.instances[name]
-        flops.append({"register": name, "source": signal_of(pins["D"])})
+        source = None
+        if not (pins["D"] in flop_output or find_existing(pins["D"])):
+            source = build_local(pins["D"], f"{name.split('$')[0]} (whole)")
+        flops.append({"register": name, "source": source or signal_of(pins["D"])})
 
     # Changed registers: the new data from the old and at most two more
     # signals, where the layout has them, else from the reference's logic
@@ -814,7 +909,7 @@ def main():
     say(f"patch: {len(cells_out)} gates on spares, {len(added)} added registers, {len(changed)} registers rewired")
     Path(arguments.report).write_text("\n".join(report) + "\n")
     place_and_write(arguments, report, say, cells, model, new, new_registers, old_registers, routed, added, changed,
-                    flops, cells_out, changed_data)
+                    flops, cells_out, changed_data, library)
 
 
 def compare_registers(names):
@@ -1019,6 +1114,57 @@ def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, d
 # =============================================================================
 
 
+def evaluate_bool(tree, values):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "const":
+        first = next(iter(values.values()))
+        return np.ones_like(first) if tree[1] else np.zeros_like(first)
+    if kind == "not":
+        return ~evaluate_bool(tree[1], values)
+    left = evaluate_bool(tree[1], values)
+    right = evaluate_bool(tree[2], values)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+def join_nearest(library, table, sources, points):
+    """One spare over the nearest inputs that the function depends on only
+    through it: the subset, the cell and the table with the cell's output
+    as the last input."""
+    width = len(sources)
+    rows = np.arange(1 << width, dtype=np.int64)
+    bits = np.array([(table >> row) & 1 for row in range(1 << width)], dtype=np.int8)
+
+    def spread(subset):
+        placed = [points[index] for index in subset if points[index]]
+        if len(placed) < len(subset):
+            return 1e9
+        return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in itertools.combinations(placed, 2))
+
+    subsets = [subset for size in (2, 3) for subset in itertools.combinations(range(width), size)]
+    subsets.sort(key=lambda subset: (spread(subset), -len(subset)))
+    for subset in subsets[:60]:
+        rest = [index for index in range(width) if index not in subset]
+        inner_rows = sum(((rows >> bit) & 1) << position for position, bit in enumerate(subset))
+        rest_rows = sum(((rows >> bit) & 1) << position for position, bit in enumerate(rest))
+        size = 1 << (len(rest) + 1)
+        for inner, choice in library.inner_tables(len(subset)).items():
+            middle = (np.int64(inner) >> inner_rows) & 1
+            outer_rows = rest_rows | (middle << len(rest))
+            counts = np.bincount(outer_rows, minlength=size)
+            ones = np.bincount(outer_rows, weights=bits, minlength=size)
+            if (counts == 0).any() or not ((ones == 0) | (ones == counts)).all():
+                continue
+            outer = (ones > 0).astype(np.int64)
+            return list(subset), choice, int(sum(int(value) << row for row, value in enumerate(outer)))
+    return None
+
+
 def signal_depth(signal):
     """Logic depth of a patch signal: a net's from the layout, a new
     register's 0, a new cell's one more than its latest input."""
@@ -1187,7 +1333,7 @@ def cover(table, width):
 
 
 def place_and_write(arguments, report, say, cells, model, new, new_registers, old_registers, routed, added, changed,
-                    flops, cells_out, changed_data):
+                    flops, cells_out, changed_data, library):
     places = read_places(arguments.def_file)
     spares = {}
     with open(arguments.spares) as handle:
@@ -1257,6 +1403,99 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         chosen[item] = (name, distance, place)
         position[item] = (spares[name][2], spares[name][3])
         relax(30, set(chosen))
+
+    # Repeaters. Each new wire is judged by the star length from its driver
+    # to its readers against the reach of that driver: a spare flip-flop's
+    # QN, an x1 spare or a net of the layout reaches less than an x2 spare.
+    # Past its reach a signal gets a spare buffer beside its driver for the
+    # far readers, and a reader still too far for the buffer gets a chain
+    # of buffers, each about a reach on from the last. So no new wire
+    # breaks the slew limit and no net of the layout gains a long branch.
+    def copy_near(net, x, y):
+        copies = [other for other in ALTERNATIVES.get(net, [net])
+                  if routed.driver.get(other) and routed.driver[other][0] in places]
+        if not copies:
+            return net
+        return min(copies, key=lambda other: (abs(places[routed.driver[other][0]][0] - x)
+                                              + abs(places[routed.driver[other][0]][1] - y), other))
+
+    def source_place(signal, x, y):
+        if signal[0] == "layout":
+            driver = routed.driver.get(copy_near(signal[1], x, y))
+            return places.get(driver[0]) if driver else None
+        return spares[chosen[signal][0]][2:4]
+
+    def reach(signal):
+        if signal[0] == "cell":
+            kind = next(cell["kind"] for cell in cells_out if cell["id"] == signal)
+            return REACH_STRONG_UM if kind in ("buf", "inv", "and2", "or2", "xor2", "xnor2") else REACH_UM
+        return REACH_FLOP_UM if signal[0] == "flop" else REACH_UM
+
+    def new_buffer(signal, target, x, y, distance):
+        options = sorted((abs(sx - target[0]) + abs(sy - target[1]), name)
+                         for name, (kind, _, sx, sy, _) in spares.items()
+                         if kind == "buf" and name not in used and abs(sx - x) + abs(sy - y) <= distance)
+        if not options:
+            raise SystemExit(f"no spare buffer is left near ({target[0]:.1f}, {target[1]:.1f})")
+        name = options[0][1]
+        used.add(name)
+        identifier = ("cell", f"c{next(CELL_NUMBERS)}")
+        cells_out.append({"id": identifier, "kind": "buf", "pins": {"A": signal}, "out_pin": library.kinds["buf"][1],
+                          "origin": "repeater"})
+        items.append(identifier)
+        chosen[identifier] = (name, options[0][0], target)
+        say(f"  repeater {name} on {signal[1] if signal[0] != 'cell' else 'a new cell'}, "
+            f"from ({target[0]:.1f}, {target[1]:.1f}) toward ({x:.1f}, {y:.1f})")
+        return identifier
+
+    def chain(signal, x, y):
+        start = source_place(signal, x, y)
+        while start and abs(start[0] - x) + abs(start[1] - y) > reach(signal):
+            distance = abs(start[0] - x) + abs(start[1] - y)
+            step = min(REACH_STRONG_UM * 0.8, distance - REACH_STRONG_UM * 0.5) / distance
+            target = (start[0] + (x - start[0]) * step, start[1] + (y - start[1]) * step)
+            signal = new_buffer(signal, target, x, y, distance - 10.0)
+            start = spares[chosen[signal][0]][2:4]
+        return signal
+
+    readers = {}
+    for item in list(items):
+        x, y = spares[chosen[item][0]][2:4]
+        if item[0] == "flop":
+            flop = next(flop for flop in flops if flop["register"] == item[1])
+            readers.setdefault(flop["source"], []).append(((x, y), ("flop", flop)))
+        else:
+            cell = next(cell for cell in cells_out if cell["id"] == item)
+            for pin, signal in cell["pins"].items():
+                if signal[0] != "const":
+                    readers.setdefault(signal, []).append(((x, y), ("cell", cell, pin)))
+    for name, signal in changed_data.items():
+        readers.setdefault(signal, []).append((places[name], ("register", name)))
+
+    def attach(reader, signal):
+        if reader[0] == "flop":
+            reader[1]["source"] = signal
+        elif reader[0] == "cell":
+            reader[1]["pins"][reader[2]] = signal
+        else:
+            changed_data[reader[1]] = signal
+
+    for signal, group in list(readers.items()):
+        origin = source_place(signal, *group[0][0])
+        if origin is None:
+            continue
+        star = sum(abs(place[0] - origin[0]) + abs(place[1] - origin[1]) for place, _ in group)
+        far = [(place, reader) for place, reader in group
+               if abs(place[0] - origin[0]) + abs(place[1] - origin[1]) > 5.0]
+        driven = signal
+        if star > reach(signal) and far:
+            # One buffer beside the driver takes the far readers
+            driven = new_buffer(signal, origin, *origin, 1e9)
+            for place, reader in far:
+                attach(reader, driven)
+            group = far
+        for place, reader in group:
+            attach(reader, chain(driven, *place))
 
     # Nets: one new net for each new output
     net_of_item = {item: f"{arguments.prefix}_net_{index}" for index, item in enumerate(items)}

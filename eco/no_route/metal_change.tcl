@@ -130,6 +130,11 @@ foreach name $through {
   report_checks -path_delay max -corner slow -through [get_nets $name] -digits 1 >> $folder/change_paths.txt
   report_checks -path_delay min -corner fast -through [get_nets $name] -digits 1 >> $folder/change_paths.txt
 }
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $folder/electrical.txt
+set electrical [open $folder/electrical.txt]
+set violations [regexp -all {VIOLATED} [read $electrical]]
+close $electrical
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   error "the changed layout misses timing at the flow's extraction"
 }
+if {$violations} { error "the changed layout has $violations slew or load violations at the flow's extraction" }
