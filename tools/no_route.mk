@@ -10,6 +10,10 @@ ECO1_ORFS_LOGS    := $(ECO1_ORFS_WORK)/logs/asap7/rce/base
 # Metal change
 # =============================================================================
 
+# A make whose BUILD is this folder, as the own checks run, takes the
+# layout as it stands.
+ifneq ($(BUILD),$(ECO1))
+
 # The final drop's last database is the start. Its routed constraints serve
 # the flow's last stage as they did for the final drop.
 $(ECO1)/eco/rce.odb: $(ECO1)/eco/inputs.sha
@@ -44,3 +48,5 @@ $(ECO1)/final/rce.odb: $(ECO1)/final/inputs.sha
 	  || { tail -20 $(@D)/write_def.log; exit 1; }
 	LAYOUT_DB=$@ REPORT_DIR=$(@D) STAGE=final SDC=constraints/rce_func.sdc $(LAYPNR) -exit tools/report_stage.tcl \
 	  > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
+
+endif
