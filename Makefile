@@ -341,9 +341,10 @@ OWN_CHECKS_ECO1  := floorplan-frozen eco1-patch-fails spare-check-eco1 spare-che
 .PHONY: own-checks-eco1
 
 # The base layout's checks and the spare check run on the metal revision's
-# layout and sign-off run, which they take as it stands.
+# layout, patch and sign-off run, which they take as they stand: with BUILD
+# set to the metal revision's folder, synthesis would read the base RTL.
 own-checks-eco1:
-	$(MAKE) --no-print-directory -k $(foreach file,eco/rce.odb final/rce.odb,-o $(ECO1)/$(file)) \
+	$(MAKE) --no-print-directory -k $(foreach file,synth/rce.v patch/patch.txt eco/rce.odb final/rce.odb,-o $(ECO1)/$(file)) \
 	  BUILD=$(ECO1) FINAL_BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SCAN_CHAINS=$(ECO1)/patch/scan_chains.txt \
 	  $(OWN_CHECKS_ECO1)
 

@@ -61,10 +61,12 @@ ECO1_LIBS     = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 $(ECO1)/patch/inputs.sha: $(ECO1)/synth/rce.v FORCE
 	$(call content_stamp,$(ECO1)/synth/rce.v $(FINAL)/final/rce.v $(FINAL)/final/rce.def runs/rce_final_spares.csv \
-	  $(FINAL)/place/scan_chains.txt scripts/eco_patch.py,$(ECO1_PREFIX) threads $(NUM_CORES))
+	  $(FINAL)/place/scan_chains.txt scripts/eco_patch.py,$(ECO1_PREFIX))
 
 # The new registers join the scan chains, whose table the patch rewrites.
+# The proofs take a SAT solver from PyPI, installed where it is missing.
 $(ECO1)/patch/patch.txt: $(ECO1)/patch/inputs.sha
+	python3 -c 'import pysat' 2>/dev/null || python3 -m pip install --quiet -r requirements.txt
 	python3 scripts/eco_patch.py --liberty $(ECO1_LIBS) --reference $(ECO1)/synth/rce.v \
 	  --routed $(FINAL)/final/rce.v --def $(FINAL)/final/rce.def --spares runs/rce_final_spares.csv \
 	  --chains $(FINAL)/place/scan_chains.txt --chains-out $(@D)/scan_chains.txt --threads $(NUM_CORES) \
@@ -90,6 +92,7 @@ eco1-layout: $(ECO1)/final/rce.odb
 # The proof must fail on a copy of the patch with the data nets of two
 # changed registers swapped.
 eco1-patch-fails: $(ECO1)/patch/patch.txt
+	python3 -c 'import pysat' 2>/dev/null || python3 -m pip install --quiet -r requirements.txt
 	awk -f tests/cases/eco_patch/swapped_data.awk $< > $(ECO1)/patch/swapped_data.txt
 	! cmp -s $< $(ECO1)/patch/swapped_data.txt
 	@if python3 scripts/eco_patch.py --liberty $(ECO1_LIBS) --reference $(ECO1)/synth/rce.v \

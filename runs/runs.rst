@@ -353,3 +353,39 @@ placer's final figure unless global route is named.
      - 6,660.0
      - 46.4% (56.0% routed)
      - 4.6%
+   * - ``eco1`` run 1
+     - 40a74ac, metal stage run by hand
+     - Metal change routed, flow's extraction only
+     - -211.3 (flow extraction, SS)
+     - not run
+     - +6.8 (flow extraction, FF)
+     - none (incremental route of 55 nets)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0%)
+     - 4.6%
+   * - ``eco1`` run 2
+     - 9f02545, ``make eco1-layout``
+     - GDS, whole sign-off: FAIL on ``electrical`` alone (10 pins over the slew limit)
+     - +13.4 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - none (incremental route of 56 nets)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0%)
+     - 4.6%
+   * - ``eco1`` (metal revision)
+     - 86cdcb3, ``make eco1-layout``, sign-off ``--record``
+     - GDS, whole sign-off: PASS, own checks pass
+     - +15.3 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - none (incremental route of 81 nets)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0%)
+     - 4.6%
