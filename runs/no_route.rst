@@ -178,7 +178,48 @@ worst, read as follows. The pipes' terms into the flag keep more than
 5. Checks
 =========
 
-SIGNOFF_CHECKS
+The whole sign-off ended as follows; every locked limit was judged, and
+the record check wrote the metal revision's figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rce_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` counts 0 cells added, removed, resized or moved and 155 nets
+rerouted, against the final drop's DEF: the 81 nets that the stage routed
+again and 74 neighbours whose wires the detailed router moved to make room. The project's own checks of the
+layout (``make own-checks-eco1``) passed, each failing case among them
+failing as it must.
+
+======================================  ====================================================
+Check                                   Result
+======================================  ====================================================
+``floorplan-frozen``                    Die, SRAMs, rows and grid alike with the base's
+``eco1-patch-fails``                    Proof fails on the patch with two data nets swapped
+``spare-check-eco1``                    615 spares as planned, 35 used as the patch names;
+                                        fails on the same layout without the patch
+``eco1-layers``                         M1 held, V1 to M7 differ
+``scan-shift``                          16 chains with the new table, 512 bits each
+``port-clocks``                         Port registers within 21.8 ps of the mean at SS
+``vt-share``                            SLVT 4.6% of 48,189 cells
+``ir-drop``                             VDD 2.13%, VSS 2.55%
+``netlist-names``                       No instance named as a net
+======================================  ====================================================
+
+The bench of the change (``make eco1-bench-runs``, ``eco1-range``,
+``eco1-bench-fails``, ``eco1-mutants``, ``eco1-bench-four-state``) passed in
+the work tree and runs in CI. ``make views-eco1`` wrote the metal
+revision's hand-off views, and ``make lef-pins`` found its abstract's 1,564
+pins alike with its layout's and with the base revision's. A release of the
+three layouts from a fresh clone has not been run.
 
 6. Picture
 ==========

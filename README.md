@@ -16,7 +16,16 @@ revision ignores the `ordered` request bit; the final drop, a patch of the
 select stage in `eco/final_drop/`, adds the ordered-delivery class in the
 same outline and pins. The final drop's layout is the tapeout database:
 from release 1.2 it carries 650 spare cells in 25 clusters, so that a later
-change can be made in metal and vias only.
+change can be made in metal and vias only. The metal revision is such a
+change: STATUS.no_route and ID 0x5243_0102 (`eco/no_route/`), wired from
+35 of the spares on the final drop's routed layout, with every cell and
+fill cell in place.
+
+| Layout | Build | Sign-off | For |
+|---|---|---|---|
+| Base revision | `build/rce`, `make final` | `signoff/rce.toml` | System bring-up, without the ordered class |
+| Final drop | `build/final`, `make final-layout` | `signoff/rce_final.toml` | The tapeout database: ordered delivery, spare cells |
+| Metal revision | `build/eco1`, `make eco1-layout` | `signoff/rce_eco1.toml` | The final drop's masks below V1 with the no-route flag in metal |
 
 ![Routed layout of the base revision](runs/rce_route.png)
 
@@ -29,26 +38,27 @@ Revision), a fresh clone's `make signoff` on commit 933d4e7; every release
 since has rebuilt that layout bit for bit. The final drop's are release
 1.2's, from the whole sign-off run on the layout of commit 3d429c2 (run
 record Final Drop with Spare Cells). Release 1.0.1's final drop, without
-spares, is compared there.
+spares, is compared there. The metal revision's come from its whole
+sign-off run on the layout of commit 86cdcb3 (run record Metal Revision).
 
-| Requirement | Target | Base revision | Final drop | Run |
-|---|---|---|---|---|
-| Routes per cycle at line rate | at least 3.98 | 3.9946 | 3.9946 | bench `test=workload` |
-| Request to response, no contention | at most 8 cycles | 6 | 6 | bench `test=latency` |
-| Status age at the select | at most 3 cycles | 3 | 3 | bench `test=status_age` |
-| Outline (die area) | at most 18,289.2 um2 | 302.40 x 60.48 um | same | sign-off `goals`, `frozen` |
-| Cells, synthesis and routed | planned 34,532 and 45,084 | 34,532 and 45,084 | 36,961 and 48,189 | sign-off `size`, `make vt-share` |
-| Utilization of the scan-inserted netlist | near 43.5%; final drop 47% | 43.6% (50.6% routed) | 46.4% (56.0% routed) | `check-floorplan`, `check-floorplan-final` |
-| Spare cells of the final drop | at least 1% of the routed cells, in clusters as planned | none | 650 (1.35%) in 25 clusters, 100 tie cells | `make spare-check` |
-| SLVT share of cells | at most 35% | 4.2% | 4.6% | `make vt-share` |
-| Setup, both modes, SS/TT/FF | no violation; final drop at least release 1.0.1's +27.3 ps at SS | +18.9 / +167.1 / +244.1 ps | +38.7 / +184.9 / +250.8 ps | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +16.8 / +11.5 / +8.0 ps | sign-off `slack` |
-| Port registers from the mean clock arrival | within 48 ps | 11.3 ps at SS | 21.8 ps at SS | sign-off `clocks`, `make port-clocks` |
-| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | VDD 2.13%, VSS 2.55% | sign-off `ir`, `make ir-drop` |
-| Power at TT on the workload | reported | 60.7 mW | 63.0 mW | sign-off `power` |
-| DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| Pins, pin order and floorplan of the final drop | as the base | | unchanged | sign-off `frozen`, `make floorplan-frozen`, `make lef-pins` |
-| Scan shift through all 16 chains | every bit | 512 bits a chain | 512 bits a chain | `make scan-shift` |
+| Requirement | Target | Base revision | Final drop | Metal revision | Run |
+|---|---|---|---|---|---|
+| Routes per cycle at line rate | at least 3.98 | 3.9946 | 3.9946 | 3.9946 | bench `test=workload` |
+| Request to response, no contention | at most 8 cycles | 6 | 6 | 6 | bench `test=latency` |
+| Status age at the select | at most 3 cycles | 3 | 3 | 3 | bench `test=status_age` |
+| Outline (die area) | at most 18,289.2 um2 | 302.40 x 60.48 um | same | same | sign-off `goals`, `frozen` |
+| Cells, synthesis and routed | planned 34,532 and 45,084 | 34,532 and 45,084 | 36,961 and 48,189 | 37,007 and 48,189 | sign-off `size`, `make vt-share` |
+| Utilization of the scan-inserted netlist | near 43.5%; final drop 47% | 43.6% (50.6% routed) | 46.4% (56.0% routed) | as the final drop | `check-floorplan`, `check-floorplan-final` |
+| Spare cells of the final drop | at least 1% of the routed cells, in clusters as planned | none | 650 (1.35%) in 25 clusters, 100 tie cells | 35 used, 615 left | `make spare-check` |
+| SLVT share of cells | at most 35% | 4.2% | 4.6% | 4.6% | `make vt-share` |
+| Setup, both modes, SS/TT/FF | no violation; final drop at least release 1.0.1's +27.3 ps at SS | +18.9 / +167.1 / +244.1 ps | +38.7 / +184.9 / +250.8 ps | +15.3 / +164.5 / +246.5 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +16.8 / +11.5 / +8.0 ps | +16.8 / +13.1 / +8.0 ps | sign-off `slack` |
+| Port registers from the mean clock arrival | within 48 ps | 11.3 ps at SS | 21.8 ps at SS | 21.8 ps at SS | sign-off `clocks`, `make port-clocks` |
+| Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | VDD 2.13%, VSS 2.55% | VDD 2.13%, VSS 2.55% | sign-off `ir`, `make ir-drop` |
+| Power at TT on the workload | reported | 60.7 mW | 63.0 mW | 63.1 mW | sign-off `power` |
+| DRC, LVS, routing | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| Pins, pin order and floorplan of the final drop | as the base | | unchanged | unchanged, base layers frozen | sign-off `frozen`, `make floorplan-frozen`, `make lef-pins` |
+| Scan shift through all 16 chains | every bit | 512 bits a chain | 512 bits a chain | 512 bits a chain | `make scan-shift` |
 
 The rule deck checks a sample of the die's 10 um windows (44 of 217 in
 each run) and leaves out the markers of rules that stock ASAP7 blocks break
@@ -69,6 +79,16 @@ spare cells and the status hold ECO (run record Final Drop with Spare
 Cells). The testbench (`tb/`) and the final drop's bench patch equal the
 locked copies and are not edited; a bench item that fails would be listed
 in `tb/pending`, which holds none.
+
+The metal revision is signed off on commit 86cdcb3 in the work tree:
+`make eco1-layout` from the final drop's routed database, then its whole
+sign-off (SIGNOFF PASS, both modes at SS, TT and FF, base layers, pins and
+outline frozen to the final drop's, equivalence with the changed RTL's
+netlist and with the changed RTL, gate simulation, DRC and LVS among the
+passes) and its own checks, and its views have the base revision's pins
+(run record Metal Revision). It is not yet released: release 1.3, a fresh clone's `make signoff` of all three layouts
+and the release runs beside the lock, has not been run, so release 1.2
+stays the release.
 
 ### Known weaknesses
 
@@ -133,9 +153,13 @@ final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
 2 to 6, the hand-off views of both revisions (Integration Notes, section 5),
 and the final drop's spare cells with their table and check.
 
+Also closed: the metal revision's RTL and bench patches, its reference
+netlist, the patch derived from it and proved, the metal stage and the
+sign-off of its layout, with its spares, nets, masks and timing in the run
+record Metal Revision.
+
 Open: the global-route overflow of both revisions, under Known weaknesses;
-no metal change has yet been made on the spares, so their use rests on the
-plan and the room table.
+release 1.3, which is to hold all three layouts, is not yet made.
 
 The figures of this README come from the runs of commits 933d4e7 (base
 revision) and 3d429c2 (final drop), and release 1.2's runs on ed56824.
@@ -149,19 +173,24 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's function checks (bench, coverage, mutants),
 the four-state reset run, the final drop's `ordered` and `ordered_detour`
 runs at `NONMIN_CANDIDATES` of 2 and 6 and the base bench runs that its
-sign-off leaves out, synthesis, the flow through global placement, the
+sign-off leaves out, the metal revision's bench runs, its `no_route` run at
+both settings, that run on the final drop's RTL (which must fail) and its
+23 mutants, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check. From
 a clean clone with an empty home folder it passed in 21.4 minutes on
 commit ed56824, while a fresh clone's `make signoff` shared the machine.
 
-`make final` builds the base revision's routed layout and GDS, and
+`make final` builds the base revision's routed layout and GDS,
 `make final-layout` the final drop's, from the patched copy in the same
-outline and pins. `make signoff` rebuilds both from a clean checkout, runs
-the whole sign-off of each (`signoff/rce.toml`, `signoff/rce_final.toml`)
-and the project's own checks of each layout (`make own-checks`,
-`make own-checks-final`), and builds both revisions' hand-off views
-(`make views`) and compares their pins (`make lef-pins`). It then prints
+outline and pins, and `make eco1-layout` the metal revision's, on the final
+drop's routed database. `make signoff` rebuilds all three from a clean
+checkout, runs the whole sign-off of each (`signoff/rce.toml`,
+`signoff/rce_final.toml`, `signoff/rce_eco1.toml`) and the project's own
+checks of each layout (`make own-checks`, `make own-checks-final`,
+`make own-checks-eco1`), and builds the hand-off views of all three
+(`make views`) and compares their pins (`make lef-pins`).
+`make signoff SIGNOFF_FLAGS=--release` makes each sign-off a release run. It then prints
 each revision's gcells over capacity after global routing, by layer
 (`make route-overflow`, `make route-overflow-final`), a report that never
 fails the target. A layout rebuilt
@@ -177,6 +206,20 @@ the plan of the Block Specification, section 4.5 (`make spare-check-fails`
 shows it failing on eight bad copies of the layout and on a missing one).
 `make check-floorplan-final` runs the floorplan check on the final drop's
 own synthesis.
+
+A metal change on the final drop is made as the metal revision is
+(Block Specification, section 4.6). Its RTL and bench patches go in a
+folder under `eco/` beside `eco/no_route/`, over the final drop's patched
+copy. `make eco1-synth` synthesizes the changed RTL into the reference,
+`make eco1-patch` derives the patch from it and proves it
+(`build/eco1/patch/report.txt` lists the registers added and changed, the
+spares used and the proofs), and `make eco1-layout` rewires the spares,
+routes the changed nets and writes the layout. `make eco1-layers` lists the
+routing shapes of each layer that differ from the final drop's, the masks
+that the change costs, `make spare-check-eco1` holds the used spares to the
+patch, and `make eco1-picture` draws the changed nets. The patch script
+needs the SAT solver of `requirements.txt`, which its rule installs from
+PyPI where it is missing.
 
 `make bench-agree` runs the bench's workload and mix runs for one seed each
 in Verilator and in the four-state simulator and fails unless every figure
@@ -201,7 +244,7 @@ holds every result and is never committed.
 | `flow/` | Flow settings and the floorplan, pin, macro, grid, scan, clock and spare-cell scripts |
 | `scripts/` | The project's own checks and pictures |
 | `signoff/` | Sign-off configuration and locked limits |
-| `eco/` | The final drop as patches, its ECO stage and the spare checks |
+| `eco/` | The final drop and the metal revision as patches, their ECO and metal stages, the spare checks |
 | `runs/` | Run table, run records, pictures, the spare table (generated) |
 | `tools/` | Tool-specific make rules and scripts |
 | `tests/cases/` | Bad inputs that the project's checks must fail on |
