@@ -178,8 +178,8 @@ both settings, that run on the final drop's RTL (which must fail) and its
 23 mutants, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check. From
-a clean clone with an empty home folder it passed in 21.4 minutes on
-commit ed56824, while a fresh clone's `make signoff` shared the machine.
+a clean clone with an empty home folder it passed in 30.7 minutes on
+commit 7172f0c.
 
 `make final` builds the base revision's routed layout and GDS,
 `make final-layout` the final drop's, from the patched copy in the same
