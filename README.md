@@ -162,7 +162,8 @@ Open: the global-route overflow of both revisions, under Known weaknesses;
 release 1.3, which is to hold all three layouts, is not yet made.
 
 The figures of this README come from the runs of commits 933d4e7 (base
-revision) and 3d429c2 (final drop), and release 1.2's runs on ed56824.
+revision), 3d429c2 (final drop) and 86cdcb3 (metal revision), and release
+1.2's runs on ed56824.
 
 ## Use
 
