@@ -59,7 +59,8 @@ ECO1_LIBS     = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
                   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-$(ECO1)/patch/inputs.sha: $(ECO1)/synth/rce.v FORCE
+# The final drop's layout comes first, from its own flow.
+$(ECO1)/patch/inputs.sha: $(ECO1)/synth/rce.v final-layout FORCE
 	$(call content_stamp,$(ECO1)/synth/rce.v $(FINAL)/final/rce.v $(FINAL)/final/rce.def runs/rce_final_spares.csv \
 	  $(FINAL)/place/scan_chains.txt scripts/eco_patch.py,$(ECO1_PREFIX))
 
