@@ -218,8 +218,12 @@ The bench of the change (``make eco1-bench-runs``, ``eco1-range``,
 ``eco1-bench-fails``, ``eco1-mutants``, ``eco1-bench-four-state``) passed in
 the work tree and runs in CI. ``make views-eco1`` wrote the metal
 revision's hand-off views, and ``make lef-pins`` found its abstract's 1,564
-pins alike with its layout's and with the base revision's. A release of the
-three layouts from a fresh clone has not been run.
+pins alike with its layout's and with the base revision's. A fresh clone of
+commit 7181e58 with an empty build folder and home ran ``make eco1-layout``
+in 19 minutes, the final drop's flow included, and rebuilt the metal
+revision's database, DEF and netlist bit for bit (the GDS differs in the
+dates of its records). A release of the three layouts from a fresh clone,
+with their sign-offs, has not been run.
 
 6. Picture
 ==========
