@@ -18,7 +18,9 @@ patch (``scripts/eco_patch.py``), rewired the spares and routed the changed
 nets (``eco/no_route/metal_change.tcl``) and wrote the final database, DEF,
 netlist and GDS with the flow's last stage. ``signoff run
 signoff/rce_eco1.toml --record`` then ran whole on that layout. The layout
-of this record is that of commit 86cdcb3.
+of this record is that of commit 86cdcb3. Release 1.3 (commit c137498) rebuilt
+it bit for bit in a fresh clone and signed it off again with the release
+bars (run record Releases, section 7).
 
 Three layouts came before it, each judged at the flow's extraction or at
 sign-off, and each failure led to a change of the patch script.

@@ -1,14 +1,14 @@
 ..
    --------------------------------------------------------------------------
-   release.rst : release runs of both revisions, 1.0 to 1.2
+   release.rst : release runs of the layouts, 1.0 to 1.3
    --------------------------------------------------------------------------
 
 =====================
 Run Record: Releases
 =====================
 
-Sections 1 to 4 record release 1.0, section 5 release 1.0.1 and section 6
-release 1.2.
+Sections 1 to 4 record release 1.0, section 5 release 1.0.1, section 6
+release 1.2 and section 7 release 1.3.
 
 1. What was run
 ===============
@@ -214,3 +214,89 @@ Both revisions are signed off. The tag ``v1.2`` marks commit ed56824.
 Global routing ends over the adjusted capacity by 1 track on one M6 edge
 in the base layout and on 965 gcells in the final drop, which is reported
 and accepted as a figure of the flow (README, Known weaknesses).
+
+7. Release 1.3
+==============
+
+7.1 From a clean checkout, with the release bars
+------------------------------------------------
+
+Release 1.3 is commit c137498. It adds the metal revision (STATUS.no_route
+and ID 0x5243_0102, run record Metal Revision) to the base revision and the
+final drop, and changes neither of those. ``make signoff`` runs all three
+whole sign-offs, and ``SIGNOFF_FLAGS=--release`` makes each of them a
+release run beside the locked limits and bench, so one run served as both
+the clean-checkout run and the release runs of earlier releases. It ran in
+a fresh clone of that commit with an empty build folder, an empty home
+folder and eight threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+
+and exited 0 after 2 h 28 min. The verdict lines and the end of the run
+are listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ok:   build/rce/views/rce.lef and build/final/views/rce.lef: 1564 pins alike in name, direction, layer and shape
+   ok:   build/rce/views/rce.lef and build/eco1/views/rce.lef: 1564 pins alike in name, direction, layer and shape
+   rce: 1 gcell over capacity after global routing (a figure of the flow, not a target)
+   final: 965 gcells over capacity after global routing (a figure of the flow, not a target)
+   exit 0
+
+Each sign-off report names itself a release run with no check left
+unrun. The lock, frozen and record lines of the three runs:
+
+.. code-block:: text
+
+   rce        PASS  lock         3 of 3 items passed, 0 s
+   rce        PASS  record       18 of 18 items passed, 0 s
+   rce_final  PASS  lock         2 of 2 items passed, 0 s
+   rce_final  PASS  frozen       3 of 3 items passed, 288 s
+   rce_final  PASS  record       18 of 18 items passed, 0 s
+   rce_eco1   PASS  lock         2 of 2 items passed, 0 s
+   rce_eco1   PASS  frozen       4 of 4 items passed, 342 s
+   rce_eco1   PASS  record       18 of 18 items passed, 0 s
+
+The three runs took 27, 32 and 30 minutes. Every own check of the three
+layouts passed, and each one's failing case failed (the ``FAIL:`` and
+``ERROR`` lines of the run's log come from those cases and from the
+global-route stage's own report). The views of all three were built, each
+abstract's pins matched its layout, and the final drop's and the metal
+revision's matched the base revision's.
+
+7.2 Layouts rebuilt
+-------------------
+
+The fresh clone's layouts were compared with the signed-off ones by their
+SHA-256 sums.
+
+============================  =====================================================
+Layout                        Same bit for bit as
+============================  =====================================================
+Base revision                 Release 1.2's (and so release 1.0.1's): routed
+                              database, DEF, netlist
+Final drop                    Release 1.2's: routed database, the status hold ECO
+                              stage's database, DEF, netlist
+Metal revision                The layout signed off with ``--record`` (run record
+                              Metal Revision, commit 86cdcb3): changed RTL's
+                              netlist, patch, metal stage's database, final
+                              database, DEF, netlist
+============================  =====================================================
+
+The GDS files hold the same records as the earlier builds' but for the
+dates of their library and structure records (the records of each pair of
+files were read and compared with those dates set aside).
+
+7.3 Status
+----------
+
+All three layouts are signed off in release 1.3. The tag ``v1.3`` marks
+commit c137498. Global routing of the base revision and the final drop
+ends over the adjusted capacity as in release 1.2, a figure of the flow
+(README, Known weaknesses); the metal revision routes only its changed
+nets, incrementally, on the final drop's routing.

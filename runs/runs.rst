@@ -389,3 +389,39 @@ placer's final figure unless global route is named.
      - 6,660.0
      - 46.4% (56.0%)
      - 4.6%
+   * - ``release`` 1.3 (base)
+     - c137498, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS, whole sign-off with release bars: PASS, own checks pass
+     - +18.9 (sign-off, func SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 1 track at global route (reported)
+     - 0
+     - 45,084
+     - 6,023.4
+     - 43.6% (50.6% routed)
+     - 4.2%
+   * - ``release`` 1.3 (final drop)
+     - c137498, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS, whole sign-off with release bars: PASS, own checks pass
+     - +38.7 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 965 gcells at global route (reported)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0% routed)
+     - 4.6%
+   * - ``release`` 1.3 (metal revision)
+     - c137498, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS, whole sign-off with release bars: PASS, own checks pass
+     - +15.3 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - none (incremental route of 81 nets)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0% routed)
+     - 4.6%

@@ -39,7 +39,8 @@ since has rebuilt that layout bit for bit. The final drop's are release
 1.2's, from the whole sign-off run on the layout of commit 3d429c2 (run
 record Final Drop with Spare Cells). Release 1.0.1's final drop, without
 spares, is compared there. The metal revision's come from its whole
-sign-off run on the layout of commit 86cdcb3 (run record Metal Revision).
+sign-off run on the layout of commit 86cdcb3 (run record Metal Revision),
+which release 1.3 rebuilt bit for bit.
 
 | Requirement | Target | Base revision | Final drop | Metal revision | Run |
 |---|---|---|---|---|---|
@@ -67,32 +68,33 @@ IR drop are estimates.
 
 ## Status
 
-Both revisions are signed off, in release 1.2 (commit ed56824, tag
-`v1.2`). A fresh clone's `make signoff` on that commit rebuilt both
-layouts, passed both whole sign-offs in both modes at SS, TT and FF
-(SIGNOFF PASS) and every own check of both layouts, the spare check among
-them, built both revisions' views and compared their pins, and exited 0.
-Both revisions then passed the sign-off command's release runs beside the
-locked limits and bench (run record Releases, section 6). The base
-revision is release 1.0.1's layout bit for bit; the final drop carries the
-spare cells and the status hold ECO (run record Final Drop with Spare
-Cells). The testbench (`tb/`) and the final drop's bench patch equal the
+All three layouts are signed off, in release 1.3 (commit c137498, tag
+`v1.3`). A fresh clone's `make signoff SIGNOFF_FLAGS=--release` on that
+commit, with an empty build folder and home folder, rebuilt the three
+layouts, passed the three whole sign-offs as release runs beside the
+locked limits and bench, in both modes at SS, TT and FF (SIGNOFF PASS),
+passed every own check of each layout, built the views of all three and
+compared their pins, and exited 0 after 2 h 28 min (run record Releases,
+section 7). The base revision is release 1.0.1's layout bit for bit and
+the final drop release 1.2's; the final drop carries the spare cells and
+the status hold ECO (run record Final Drop with Spare Cells), and the
+metal revision is the layout signed off in its run record, rebuilt bit for
+bit. The testbench (`tb/`) and the final drop's bench patch equal the
 locked copies and are not edited; a bench item that fails would be listed
 in `tb/pending`, which holds none.
 
-The metal revision is signed off on commit 86cdcb3 in the work tree:
-`make eco1-layout` from the final drop's routed database, then its whole
-sign-off (SIGNOFF PASS, both modes at SS, TT and FF, base layers, pins and
-outline frozen to the final drop's, equivalence with the changed RTL's
-netlist and with the changed RTL, gate simulation, DRC and LVS among the
-passes) and its own checks, and its views have the base revision's pins
-(run record Metal Revision). It is not yet released: release 1.3, a fresh clone's `make signoff` of all three layouts
-and the release runs beside the lock, has not been run, so release 1.2
-stays the release.
+The metal revision is made by `make eco1-layout` from the final drop's
+routed database. Its whole sign-off has the base layers, pins and outline
+frozen to the final drop's, and equivalence with the changed RTL's netlist
+and with the changed RTL, gate simulation, DRC and LVS among its passes;
+its own checks pass, and its views have the base revision's pins (run
+record Metal Revision). Its ID, 0x5243_0102, differs from the final
+drop's 0x5243_0101 so that software can tell the two apart (review
+finding R29).
 
 ### Known weaknesses
 
-Global routing ends over capacity on both revisions: the base layout by one
+Global routing ends over capacity on the base revision and the final drop: the base layout by one
 track on one M6 gcell edge where the status bus leaves an SRAM column, the
 final drop on 965 gcells in release 1.2 (763 in release 1.0.1), most of
 them over pipe 1's west SRAM column (`make route-overflow`, `make
@@ -124,7 +126,23 @@ either revision, so revision 1.1 was not released and main carries release
 1.0.1's design (run record Revision 1.1 Attempts). The next revision would
 hold each pipe's whole logic in its strip.
 
+The metal revision costs twelve masks, V1 to M7 (M1 and V7 to M9 are
+unchanged): the router took every signal layer for the new nets and moved
+the wires of 74 neighbouring nets besides the 81 it routed again. Holding
+the other nets' wires and routing the change on fewer layers would cost
+fewer masks; it was not tried. The change also takes setup at SS from
++38.7 to +15.3 ps: the read data of `packet_low[2]`, whose old data comes
+from an input port with 430 ps of input delay, now passes a spare OR2 gate
+(run record Metal Revision, sections 3 and 4).
+
 ## Release
+
+Release 1.3 is commit c137498, tagged `v1.3`. It holds the three layouts:
+the base revision (release 1.0.1's) for system bring-up, the final drop
+(release 1.2's) as the tapeout database, and the metal revision, the final
+drop's masks below V1 with STATUS.no_route and the new ID wired from 35
+spare cells. The change costs the routing masks V1 to M7 (run record
+Metal Revision, section 3).
 
 Release 1.2 is commit ed56824, tagged `v1.2`. Its final drop is the
 tapeout database for a later metal-only change: 650 spare cells in 25
@@ -150,7 +168,7 @@ draws each random value in its own statement so that Verilator and the
 four-state simulator see the same figures for a seed, the constraints of
 both modes, the flow from synthesis to GDS on the frozen outline, the
 final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
-2 to 6, the hand-off views of both revisions (Integration Notes, section 5),
+2 to 6, the hand-off views of the three layouts (Integration Notes, section 5),
 and the final drop's spare cells with their table and check.
 
 Also closed: the metal revision's RTL and bench patches, its reference
@@ -158,12 +176,12 @@ netlist, the patch derived from it and proved, the metal stage and the
 sign-off of its layout, with its spares, nets, masks and timing in the run
 record Metal Revision.
 
-Open: the global-route overflow of both revisions, under Known weaknesses;
-release 1.3, which is to hold all three layouts, is not yet made.
+Open: the global-route overflow of the base revision and the final drop,
+under Known weaknesses.
 
 The figures of this README come from the runs of commits 933d4e7 (base
 revision), 3d429c2 (final drop) and 86cdcb3 (metal revision), and release
-1.2's runs on ed56824.
+1.3's run on c137498, which rebuilt all three bit for bit.
 
 ## Use
 
