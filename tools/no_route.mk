@@ -19,7 +19,7 @@ ifneq ($(BUILD),$(ECO1))
 $(ECO1)/eco/rce.odb: $(ECO1)/eco/inputs.sha
 	mkdir -p $(@D)
 	LAYOUT_DB=$(FINAL)/final/rce.odb ECO_DB=$@ REPORT_DIR=$(@D) SDC=constraints/rce_func.sdc \
-	  PATCH=$(ECO1)/patch/patch.txt NET_PREFIX=$(ECO1_PREFIX) \
+	  PATCH=$(ECO1)/patch/patch.txt ROUTE_LAYERS=$(ECO1_ROUTE_LAYERS) ROUTE_HOOKS=tools/metal_route.tcl \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit eco/no_route/metal_change.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -30 $(@D)/eco.log; exit 1; }
 	grep -h -E 'Metal change|DRT-0199' $(@D)/eco.log | tail -2
