@@ -35,6 +35,7 @@ COMPARE = None
 CELL_NUMBERS = itertools.count()
 DEPTH = {}
 ALTERNATIVES = {}
+REWIRED = {}
 REACH_UM = 50.0
 REACH_STRONG_UM = 80.0
 REACH_FLOP_UM = 25.0
@@ -898,9 +899,13 @@ def main():
                 stack += [other for pin, other in reference.instances[driver[0]][1].items()
                           if pin_direction(cells, reference.instances[driver[0]][0], pin) != "output"]
         rectified = rectify(model, new, old, routed, target, data_old, [output for output in flop_output],
-                            flop_output, new_registers[name], say, sorted(set(pool)))
+                            flop_output, new_registers[name], say, sorted(set(pool)), cells,
+                            lambda net, register=name: driver_distance(routed, places, net, register))
         if rectified:
-            table, sources = reduce_support(*rectified)
+            table, sources, where = rectified
+            if where:
+                REWIRED[name] = where
+            table, sources = reduce_support(table, sources)
             changed_data[name] = new_cells(map_function(library, table, sources), f"{name} from its old data")
         else:
             say(f"  {name}: no small patch on its old data, the reference's logic is copied")
@@ -1008,9 +1013,34 @@ def pack(rows, keys, held):
     return values
 
 
-def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, data_new, say, pool):
+def inverter_input(routed, cells, net):
+    """Input net of the inverter that drives net, if an inverter does."""
+    driver = routed.driver.get(net)
+    if not driver:
+        return None
+    master, pins = routed.instances[driver[0]]
+    function = cells[master]["pins"].get(driver[1], (None, None))[1]
+    inputs = [pin for pin in pins if pin_direction(cells, master, pin) != "output"]
+    if function is None or len(inputs) != 1:
+        return None
+    if re.sub(r"[\s()]", "", function) != f"!{inputs[0]}":
+        return None
+    return pins[inputs[0]]
+
+
+def driver_distance(routed, places, net, register):
+    """Manhattan distance from the driver of a net to a register."""
+    driver = routed.driver.get(net)
+    if not driver or driver[0] not in places or register not in places:
+        return float("inf")
+    return abs(places[driver[0]][0] - places[register][0]) + abs(places[driver[0]][1] - places[register][1])
+
+
+def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, data_new, say, pool, cells, distance):
     """Find g and signals with new data = g(old data, [added register], c),
-    c a net of the layout, proved by SAT."""
+    c a net of the layout, proved by SAT. Where an inverter drives the old
+    data, its input is tried first, so that the late signal passes one new
+    cell in place of that inverter."""
     rows = witnesses(model, target, old.literal[data_old], 64)
     if not rows:
         return None
@@ -1027,11 +1057,113 @@ def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, d
         return np.concatenate([random_part, extra_part & extra_mask])
 
     f = joined(new.value[data_new], values_new[data_new])
-    d = joined(old.value[data_old], values_old[data_old])
     valid = np.concatenate([np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF)), extra_mask])
-    candidates = [(net, joined(old.value[net], values_old[net])) for net in old.value
-                  if not net.startswith("1'b") and not net.startswith("spare_") and net != data_old]
     flops = [(name, joined(new.value[net], values_new[net])) for net, name in flop_output.items()]
+    def column(net):
+        return joined(old.value[net], values_old[net])
+
+    # An input behind the old data can take the change where the gates'
+    # functions let one input carry it. The old data's late path then
+    # passes no new cell and no new wire. The nets from that pin to the old
+    # data are never read by the new cells, which would close a loop.
+    for gate, pin, path in cone_pins(routed, cells, data_old):
+        master, connections = routed.instances[gate]
+        net = connections[pin]
+        nets = {value for stage, _, _ in path for other, value in routed.instances[stage][1].items()
+                if pin_direction(cells, routed.instances[stage][0], other) != "output"}
+        if any(value not in old.value or value not in old.literal for value in nets) or net.startswith("1'b"):
+            continue
+        columns = {other: column(value) for other, value in connections.items()
+                   if pin_direction(cells, master, other) != "output"}
+        ends = []
+        for forced in (np.zeros_like(f), ~np.zeros_like(f)):
+            values = dict(columns)
+            values[pin] = forced
+            ends.append(follow(model, routed, path, values, column, f))
+        observable = (ends[0] ^ ends[1]) & valid
+        if np.any((f ^ ends[0]) & valid & ~observable):
+            continue
+        required = f ^ ends[0]
+
+        def compose(literal, path=path):
+            return follow_literal(model, routed, cells, old, path, literal)
+        downstream = {routed.instances[stage][1][output] for stage, output, _ in path}
+        found = rectify_from(model, old, routed, target, net, False, data_old, required, observable, joined,
+                             values_old, flops, flop_output, new, say, pool, distance, compose, downstream)
+        if found:
+            say(f"  rectified at {gate}/{pin}, the input of {master} that carries the change")
+            return found + ((gate, pin),)
+    source = inverter_input(routed, cells, data_old)
+    starts = ([(source, True)] if source in old.value and source in old.literal else []) + [(data_old, False)]
+    for start, inverted in starts:
+        found = rectify_from(model, old, routed, target, start, inverted, data_old, f, valid, joined, values_old,
+                             flops, flop_output, new, say, pool, distance)
+        if found:
+            return found + (None,)
+    return None
+
+
+def cone_pins(routed, cells, data_old):
+    """Input pins of the first gate of more than one input behind the old
+    data, reached through inverters and buffers of one load, each with the
+    gates from there to the old data and the pin by which each reads the
+    one before."""
+    if len(routed.loads.get(data_old, [])) != 1:
+        return []
+    net, path = data_old, []
+    for _ in range(3):
+        driver = routed.driver.get(net)
+        if not driver:
+            return []
+        gate, output = driver
+        master, connections = routed.instances[gate]
+        if cells[master]["sequential"] or cells[master]["pins"].get(output, (None, None))[1] is None:
+            return []
+        inputs = [pin for pin in connections if pin_direction(cells, master, pin) != "output"]
+        if len(inputs) > 1:
+            return [(gate, pin, [(gate, output, pin)] + path) for pin in inputs]
+        if not inputs:
+            return []
+        path = [(gate, output, inputs[0])] + path
+        net = connections[inputs[0]]
+        if len(routed.loads.get(net, [])) != 1:
+            return []
+    return []
+
+
+def follow(model, routed, path, values, column, like):
+    """Values of the old data from the first gate's input values; the other
+    inputs along the path take their own nets' values."""
+    current = None
+    for index, (gate, output, pin) in enumerate(path):
+        master, connections = routed.instances[gate]
+        if index:
+            values = {other: column(net) for other, net in connections.items() if other != output}
+            values[pin] = current
+        current = evaluate(model.tree(master, output), values, ~np.zeros_like(like))
+    return current
+
+
+def follow_literal(model, routed, cells, old, path, literal):
+    """Literal of the old data with the first gate's pin replaced."""
+    current = None
+    for index, (gate, output, pin) in enumerate(path):
+        master, connections = routed.instances[gate]
+        literals = {other: old.literal[net] for other, net in connections.items()
+                    if pin_direction(cells, master, other) != "output"}
+        literals[pin] = current if index else literal
+        current = model.encode(model.tree(master, output), literals)
+    return current
+
+
+def rectify_from(model, old, routed, target, start, inverted, data_old, f, valid, joined, values_old, flops,
+                 flop_output, new, say, pool, distance, compose=lambda literal: literal, downstream=()):
+    """The search of rectify from one start net, the old data or the input
+    of its inverter."""
+    d = joined(old.value[start], values_old[start])
+    candidates = [(net, joined(old.value[net], values_old[net])) for net in old.value
+                  if not net.startswith("1'b") and not net.startswith("spare_") and net not in (start, data_old)
+                  and net not in downstream]
 
     def consistent(columns):
         """The table of f over the columns, if f is a function of them. A
@@ -1045,7 +1177,7 @@ def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, d
             zeros = bool(np.any(~f & mask))
             if ones and zeros:
                 return None
-            if ones or (not zeros and row & 1):
+            if ones or (not zeros and bool(row & 1) != inverted):
                 table |= 1 << row
         return table
 
@@ -1062,10 +1194,16 @@ def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, d
         tree = ("const", 0)
         for term in terms:
             tree = term if tree == ("const", 0) else ("or", tree, term)
-        literal = model.encode(tree, tree_inputs)
+        literal = compose(model.encode(tree, tree_inputs))
         return not model.differ(target, literal)
 
-    ordered = sorted(candidates, key=lambda item: (routed.driver.get(item[0]) is None, item[0]))
+    # The nets that the reference's logic starts from first, since a pin
+    # deep in the cone agrees with many nets on the sampled states alone,
+    # then those driven nearest the register, so that the new cell reads a
+    # term of its own place where the layout has one
+    starting = set(pool)
+    ordered = sorted(candidates, key=lambda item: (item[0] not in starting, routed.driver.get(item[0]) is None,
+                                                   distance(item[0]), item[0]))
     attempts = 0
     for flop in flops + [None]:
         for net, column in ordered:
@@ -1073,20 +1211,20 @@ def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, d
             table = consistent(columns)
             if table is None:
                 continue
-            literals = [old.literal[data_old]] + ([new.literal[next(n for n, r in flop_output.items() if r == flop[0])]] if flop else []) \
+            literals = [old.literal[start]] + ([new.literal[next(n for n, r in flop_output.items() if r == flop[0])]] if flop else []) \
                 + [old.literal[net]]
             attempts += 1
             if attempts > 1000:
                 say(f"  no rectification within 1000 proofs")
                 return None
             if prove(table, literals):
-                sources = [("layout", data_old)] + ([("flop", flop[0])] if flop else []) + [("layout", net)]
+                sources = [("layout", start)] + ([("flop", flop[0])] if flop else []) + [("layout", net)]
                 say(f"  rectified: new data = table {table:#x} of {', '.join(s[1] for s in sources)}")
                 return table, sources
     # Two signals of the layout, taken from the nets that the reference's
     # logic of this register starts from
     columns_of = dict(candidates)
-    pool = [net for net in pool if net in columns_of and net != data_old]
+    pool = [net for net in pool if net in columns_of and net not in (start, data_old)]
     say(f"  {len(pool)} nets of the layout start the reference's logic")
     attempts = 0
     for flop in flops + [None]:
@@ -1096,13 +1234,13 @@ def rectify(model, new, old, routed, target, data_old, flop_nets, flop_output, d
             if table is None:
                 continue
             flop_literal = [new.literal[next(n for n, r in flop_output.items() if r == flop[0])]] if flop else []
-            literals = [old.literal[data_old]] + flop_literal + [old.literal[first], old.literal[second]]
+            literals = [old.literal[start]] + flop_literal + [old.literal[first], old.literal[second]]
             attempts += 1
             if attempts > 1000:
                 say(f"  no rectification within 1000 proofs")
                 return None
             if prove(table, literals):
-                sources = [("layout", data_old)] + ([("flop", flop[0])] if flop else []) \
+                sources = [("layout", start)] + ([("flop", flop[0])] if flop else []) \
                     + [("layout", first), ("layout", second)]
                 say(f"  rectified: new data = table {table:#x} of {', '.join(s[1] for s in sources)}")
                 return table, sources
@@ -1363,7 +1501,7 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
             loads_of.setdefault(signal, []).append(item)
     fixed_loads = {}
     for name, signal in changed_data.items():
-        fixed_loads.setdefault(signal, []).append((places[name], 400))
+        fixed_loads.setdefault(signal, []).append((places[REWIRED.get(name, (name, "D"))[0]], 400))
     anchors = {}
     for item in items:
         anchors[item] = [anchor for signal in inputs_of[item] if signal[0] == "layout"
@@ -1419,10 +1557,17 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         return min(copies, key=lambda other: (abs(places[routed.driver[other][0]][0] - x)
                                               + abs(places[routed.driver[other][0]][1] - y), other))
 
+    # A net of the layout is joined at its pin nearest the reader, as the
+    # metal stage joins it, so its wire reaches from there.
     def source_place(signal, x, y):
         if signal[0] == "layout":
-            driver = routed.driver.get(copy_near(signal[1], x, y))
-            return places.get(driver[0]) if driver else None
+            net = copy_near(signal[1], x, y)
+            driver = routed.driver.get(net)
+            if not driver or driver[0] not in places:
+                return None
+            pins = [places[name] for name, _ in [driver] + routed.loads.get(net, [])
+                    if name in places and not name.startswith("spare_")]
+            return min(pins, key=lambda place: abs(place[0] - x) + abs(place[1] - y))
         return spares[chosen[signal][0]][2:4]
 
     def reach(signal):
@@ -1431,8 +1576,11 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
             return REACH_STRONG_UM if kind in ("buf", "inv", "and2", "or2", "xor2", "xnor2") else REACH_UM
         return REACH_FLOP_UM if signal[0] == "flop" else REACH_UM
 
-    def new_buffer(signal, target, x, y, distance):
-        options = sorted((abs(sx - target[0]) + abs(sy - target[1]), name)
+    def new_buffer(signal, target, x, y, distance, toward=None):
+        def cost(sx, sy):
+            near = abs(sx - target[0]) + abs(sy - target[1])
+            return near if toward is None else near + abs(sx - toward[0]) + abs(sy - toward[1])
+        options = sorted((cost(sx, sy), name)
                          for name, (kind, _, sx, sy, _) in spares.items()
                          if kind == "buf" and name not in used and abs(sx - x) + abs(sy - y) <= distance)
         if not options:
@@ -1443,7 +1591,7 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         cells_out.append({"id": identifier, "kind": "buf", "pins": {"A": signal}, "out_pin": library.kinds["buf"][1],
                           "origin": "repeater"})
         items.append(identifier)
-        chosen[identifier] = (name, options[0][0], target)
+        chosen[identifier] = (name, abs(spares[name][2] - target[0]) + abs(spares[name][3] - target[1]), target)
         say(f"  repeater {name} on {signal[1] if signal[0] != 'cell' else 'a new cell'}, "
             f"from ({target[0]:.1f}, {target[1]:.1f}) toward ({x:.1f}, {y:.1f})")
         return identifier
@@ -1470,7 +1618,7 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
                 if signal[0] != "const":
                     readers.setdefault(signal, []).append(((x, y), ("cell", cell, pin)))
     for name, signal in changed_data.items():
-        readers.setdefault(signal, []).append((places[name], ("register", name)))
+        readers.setdefault(signal, []).append((places[REWIRED.get(name, (name, "D"))[0]], ("register", name)))
 
     def attach(reader, signal):
         if reader[0] == "flop":
@@ -1480,8 +1628,16 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
         else:
             changed_data[reader[1]] = signal
 
+    # Readers of a net of the layout are taken in groups by the pin that
+    # each joins, each group from its own pin.
+    groups = []
     for signal, group in list(readers.items()):
-        origin = source_place(signal, *group[0][0])
+        taps = {}
+        for place, reader in group:
+            origin = source_place(signal, *place) if signal[0] == "layout" else source_place(signal, *group[0][0])
+            taps.setdefault(origin, []).append((place, reader))
+        groups += [(signal, origin, members) for origin, members in taps.items()]
+    for signal, origin, group in groups:
         if origin is None:
             continue
         star = sum(abs(place[0] - origin[0]) + abs(place[1] - origin[1]) for place, _ in group)
@@ -1489,8 +1645,16 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
                if abs(place[0] - origin[0]) + abs(place[1] - origin[1]) > 5.0]
         driven = signal
         if star > reach(signal) and far:
-            # One buffer beside the driver takes the far readers
-            driven = new_buffer(signal, origin, *origin, 1e9)
+            # One buffer within the driver's reach takes the far readers,
+            # the one on the shortest way to them
+            toward = weighted([(place, 1) for place, _ in far])
+            within = [name for name, (kind, _, sx, sy, _) in spares.items()
+                      if kind == "buf" and name not in used
+                      and abs(sx - origin[0]) + abs(sy - origin[1]) <= reach(signal)]
+            if within:
+                driven = new_buffer(signal, origin, *origin, reach(signal), toward)
+            else:
+                driven = new_buffer(signal, origin, *origin, 1e9)
             for place, reader in far:
                 attach(reader, driven)
             group = far
@@ -1532,7 +1696,8 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
                 continue
             lines.append(("connect", spare, pin, net_of(signal, spare)))
     for name, signal in changed_data.items():
-        lines.append(("connect", name, "D", net_of(signal)))
+        gate, pin = REWIRED.get(name, (name, "D"))
+        lines.append(("connect", gate, pin, net_of(signal)))
 
     # Scan: each new register joins the chain link of the nearest chain
     # flop, ahead of it, with that flop's scan enable
@@ -1571,6 +1736,8 @@ def place_and_write(arguments, report, say, cells, model, new, new_registers, ol
     Path(arguments.patch).write_text("# generated by scripts/eco_patch.py from the reference and routed netlists, do not edit\n"
                                      + "".join(f"#register\t{chosen[('flop', flop['register'])][0]}\t{flop['register']}\n"
                                                for flop in flops)
+                                     + "".join("\t".join(("#changed", name) + REWIRED.get(name, (name, "D"))) + "\n"
+                                               for name in changed_data)
                                      + "".join("\t".join(line) + "\n" for line in lines))
 
     say(f"spares used: {len(items)}")
