@@ -335,7 +335,7 @@ floorplan-frozen-fails:
 # =============================================================================
 
 ECO1_SIGNOFF_OUT ?= build/signoff/rce_eco1
-OWN_CHECKS_ECO1  := floorplan-frozen eco1-patch-fails spare-check-eco1 spare-check-eco1-fails eco1-layers \
+OWN_CHECKS_ECO1  := floorplan-frozen eco1-patch-fails spare-check-eco1 spare-check-eco1-fails eco1-layers eco1-layers-fails \
                     $(filter-out reset-x reset-x-fails,$(OWN_CHECKS))
 
 .PHONY: own-checks-eco1

@@ -79,9 +79,14 @@ $(ECO1)/patch/patch.txt: $(ECO1)/patch/inputs.sha
 # Layout
 # =============================================================================
 
+# The change routes on M2 to M6 and the cuts up to them, the budget that
+# its nets need (Block Specification, section 4.6.2).
+ECO1_ROUTE_LAYERS := M2-M6
+
 $(ECO1)/eco/inputs.sha: $(ECO1)/patch/patch.txt FORCE
 	$(call content_stamp,$(FINAL)/final/rce.odb $(ECO1)/patch/patch.txt eco/no_route/metal_change.tcl \
-	  flow/rce_rc.tcl flow/rce_route_layers.tcl constraints/rce_func.sdc tools/no_route.mk,threads $(NUM_CORES))
+	  flow/rce_rc.tcl flow/rce_route_layers.tcl constraints/rce_func.sdc tools/no_route.mk tools/metal_route.tcl,\
+	  threads $(NUM_CORES) layers $(ECO1_ROUTE_LAYERS))
 
 $(ECO1)/final/inputs.sha: $(ECO1)/eco/rce.odb FORCE
 	$(call content_stamp,$(ECO1)/eco/rce.odb $(FINAL)/route/rce.sdc $(FLOW_FILES) tools/no_route.mk tools/report_stage.tcl,threads $(NUM_CORES))
@@ -109,7 +114,7 @@ include tools/no_route.mk
 # Checks of the changed layout
 # =============================================================================
 
-.PHONY: spare-check-eco1 spare-check-eco1-fails eco1-layers
+.PHONY: spare-check-eco1 spare-check-eco1-fails eco1-layers eco1-layers-fails eco1-budget
 
 # The spares that the change leaves must still be spares, and those that it
 # uses must be wired as the patch says.
@@ -124,9 +129,25 @@ spare-check-eco1-fails:
 	  $(ECO1)/spare_check_unlisted.log
 
 # Routing shapes of each layer against the final drop's: the masks that the
-# change costs
+# change costs. Every layer outside the budget must be the final drop's.
+ECO1_HELD_LAYERS := M1 V6 M7 V7 M8 V8 M9
+
 eco1-layers:
-	python3 scripts/layer_diff.py $(FINAL)/final/rce.def $(ECO1)/final/rce.def --held M1 | tee $(ECO1)/layers.txt
+	python3 scripts/layer_diff.py $(FINAL)/final/rce.def $(ECO1)/final/rce.def --held $(ECO1_HELD_LAYERS) \
+	  | tee $(ECO1)/layers.txt; test $${PIPESTATUS[0]} = 0
+
+# The same comparison must fail where the budget's top layer is held too.
+eco1-layers-fails:
+	@if python3 scripts/layer_diff.py $(FINAL)/final/rce.def $(ECO1)/final/rce.def --held $(ECO1_HELD_LAYERS) M6 \
+	  > $(ECO1)/layers_m6_held.txt; then echo "the layer comparison passed a changed M6"; exit 1; fi
+	grep -m1 -x 'FAIL: M6 differs' $(ECO1)/layers_m6_held.txt
+
+# Layers that each net of the change needs, from the patch, the SRAM
+# columns and the free tracks at the spare clusters
+eco1-budget: $(ECO1)/patch/patch.txt
+	python3 scripts/eco_budget.py --patch $< --def $(FINAL)/final/rce.def --room runs/rce_final_spare_room.csv \
+	  --output runs/rce_eco1_budget.csv
+
 include eco/no_route_bench.mk
 
 # The routed layout with every net that the change routed again drawn over it
