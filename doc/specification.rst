@@ -447,9 +447,15 @@ runs from committed files.
    routed netlist register by register, both simulated and then proved by
    SAT over shared register states. It lists the registers added and the
    registers whose next state changed. For a changed register it first
-   looks for the new data as a function of the old data net and at most two
-   more nets (an added register's output among them), so that the change
-   reuses the terms that the layout already has. For an added register it
+   looks for one input of the gate that makes the old data (behind at most
+   two inverters or buffers of one load) that can carry the change alone,
+   such as the C1 input of an OA331, whose term an AND gate can then clear.
+   The old data's path then passes no new cell. Failing that, it looks for
+   the new data as a function of the old data net, or of the input of the
+   inverter that drives it, and at most two more nets (an added register's
+   output among them), so that the change reuses the terms that the layout
+   already has. The nets that the reference's logic starts from are tried
+   first, then those driven nearest the register. For an added register it
    takes the reference's logic back to the nearest nets that the layout
    has, each proved equal, as one function, and builds it again from spare
    kinds one cell at a time over the nearest inputs first, so that the
@@ -457,27 +463,101 @@ runs from committed files.
    changed register with no such form, is copied gate by gate instead. The
    cells are placed by the logic depth of their inputs, so that late
    signals pass few cells, and each takes the nearest free spare of its
-   kind, latest first. A wire longer than its driver's reach (25 um from a
-   spare flip-flop, 50 um from an x1 cell or a net of the layout, 80 um from
-   an x2 cell) gets spare buffers. An added register takes a spare
-   flip-flop and joins the scan chain ahead of a near chain flop on the same
-   clock leaf. The script proves every added and changed register of the
-   patched netlist equal to the reference and writes the patch as a list of
-   new nets and pins to move.
+   kind, latest first. A net of the layout is read at its pin nearest the
+   reader. A wire longer than its driver's reach (25 um from a spare
+   flip-flop, 50 um from an x1 cell or a net of the layout, 80 um from an
+   x2 cell) gets a spare buffer within that reach, the one on the shortest
+   way to the far readers. An added register takes a spare flip-flop and
+   joins the scan chain ahead of a near chain flop on the same clock leaf.
+   The script proves every added and changed register of the patched
+   netlist equal to the reference and writes the patch as a list of new
+   nets and pins to move.
 4. A metal stage in the router's session moves each pin of the patch, so a
-   used spare input leaves its tie net, routes the changed nets
-   incrementally and writes the database. The flow's last stage writes the
-   DEF, netlist and GDS from it.
+   used spare input leaves its tie net, routes the changed nets on the
+   layers of the change's budget with every other wire held (section
+   4.6.1), and writes the database. The flow's last stage writes the DEF,
+   netlist and GDS from it.
 
 The change is signed off with the final drop's limits and modes, with the
 reference as the synthesized netlist and a frozen table that holds base
 layers, pins, pin order and outline to the final drop's database.
+
+4.6.1 Layers of a change
+------------------------
+
+A metal change is priced by the masks that it opens, so each change has a
+budget: the set of layers that it may alter. M1 and every layer outside
+the budget stay as the final drop's, shape for shape. The budget is
+derived net by net from the patch, the final drop's DEF and the free
+tracks at each spare cluster (``make eco1-budget``, which writes
+``runs/rce_eco1_budget.csv``), by the following rules.
+
+* Every pin of the library is on M1 and is reached through V1, so every
+  change opens V1 and M2, and a tie cut takes the V1 and M2 stub of the
+  moved input off its tie net.
+* In the standard-cell rows a net runs on M2 to M4 and the cuts between
+  them. Every cluster has free M4 tracks (0.7 to 3.8 a gcell in
+  ``runs/rce_final_spare_room.csv``), so a net between two clusters, or
+  between a cluster and the logic next to it, stays below M5.
+* The SRAMs block M1 to M4. A net whose pins all lie in the SRAM band with
+  a column between them must cross it on M5 and M6, through V4 and V5. A
+  net with a pin in the port rows or the status band crosses the columns in
+  those rows instead.
+* A net of the layout that keeps only one of its own pins has no load left
+  on its old wire, which must then be taken away whole, so it needs every
+  layer of that wire. Where another pin or spare avoids that, and the
+  delay allows it, the change takes it.
+
+The metal stage holds every wire and via of every net outside the change:
+those nets are special for the router, which then neither rips them up
+nor reroutes them, and the length and shape count of each one's wire are
+compared after the route. The change's own nets are the new nets, the tie
+nets that a used spare leaves and the nets of the layout that gain or lose
+a pin. Those whose wire keeps to the budget are routed again on the
+budget's layers alone. One whose wire leaves the budget is held as well:
+each of its new pins is routed with its nearest pin as a branch net in
+the budget and joined to it afterwards, and a pin that it loses is cut off
+by a trim route with every other net held. A last route on the flow's
+layers mends what the first left beside the branches' joints. The stage
+fails, and names the net, the layer and the place, where a shape of a
+changed net off the budget is added or lost, where a held net changed,
+where a held net would keep no pin of its own, or where the router leaves
+a violation or a fault of the wiring. It never widens the budget or frees
+a neighbour on its own. ``make eco1-layers`` compares every layer's shapes
+with the final drop's and fails on a difference outside the budget.
+
+4.6.2 STATUS.no_route
+---------------------
 
 The metal revision adds STATUS.no_route. Each pipe's select stage gets a
 register of whether the response holds a route, loaded in every cycle, and
 the configuration unit a sticky flag set by any pipe's valid response
 without a route, cleared by a STATUS write with bit 2, and read in bit 2.
 The ID becomes 0x5243_0102.
+
+Its patch changes 77 nets, whose layers are summarized in the following
+table.
+
+=================================  =====  ==================  ===========================================
+Nets                               Count  Layers              Reason
+=================================  =====  ==================  ===========================================
+New nets                           30     V1 to M4            Between clusters and the logic next to them
+Tie nets that a used spare leaves  19     V1 to M4            Tie cut and the rest of the tie net
+Nets of the layout                 26     V1 to M4            New pins and lost pins in the rows
+``net11634``                       1      V1 to M3            Keeps one pin, old wire on M2 and M3
+``_08447_``                        1      V1 to M6            Keeps one pin, old wire on M5 and M6
+=================================  =====  ==================  ===========================================
+
+No net of the change has all its pins in the SRAM band with a column
+between them, so none needs M5 and M6 to pass over the macros. The top of
+the budget is set by ``_08447_`` alone. The new data of ``packet_low[1]``
+enters at C1 of the OA331 ``_38961_``, through the spare AND2 of cluster
+s182, so the old wire of ``_08447_`` from ``_38960_`` to that pin, 10.7 um
+on M6 at y = 3.15 um, loses its load and is taken away. The budget is
+therefore V1 to M6, ten masks. The same change without that pin fits in V1
+to M4, six masks, but its new gate then sits 17 um from the register on
+the late path from ``cfg_in_data[1]``, which misses setup at SS (run
+record Metal Revision, section 7). M1 and the layers from V6 up are held.
 
 5. Power grid
 =============
