@@ -41,10 +41,12 @@ all: place
 
 # A stage's inputs.sha is rewritten only when the content of its inputs or
 # its settings change, so make redoes a stage for content, not for dates.
+# The new stamp is written under the shell's process ID and renamed over
+# the old one, since the CI lanes check the patched copies' stamps at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 $(BUILD)/synth/inputs.sha: FORCE
@@ -495,11 +497,40 @@ include tools/bench_agree.mk
 # CI
 # =============================================================================
 
-# The bench, coverage and mutants need only the sources, so they run first.
+# The bench, coverage and mutants need only the sources.
 function:
 	$(SIGNOFF) run signoff/rce.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff-function -j $(NUM_CORES)
 
-ci: function reset-x reset-x-fails final-range final-extra eco1-bench-runs eco1-range eco1-bench-fails eco1-mutants \
-    place check-placed check-placed-fails \
-    check-floorplan check-floorplan-fails equivalence early
+# The checks run in lanes side by side, each a make of its own that builds
+# its targets one at a time on the threads given here: 15 in all with
+# NUM_CORES at 8. The flow lane keeps NUM_CORES, which the stage stamps
+# hold. The patched copies that two lanes read are built before either
+# starts, so no two lanes build the same target.
+CI_LANES := ci-flow ci-function ci-final ci-eco1
+
+.PHONY: $(CI_LANES)
+
+ci-flow:     LANE_THREADS = $(NUM_CORES)
+ci-flow:     LANE_TARGETS = place check-placed check-placed-fails check-floorplan check-floorplan-fails \
+                            equivalence early
+ci-function: LANE_THREADS = 2
+ci-function: LANE_TARGETS = function reset-x reset-x-fails
+ci-final:    LANE_THREADS = 2
+ci-final:    LANE_TARGETS = final-range final-extra eco1-bench-runs
+ci-eco1:     LANE_THREADS = 3
+ci-eco1:     LANE_TARGETS = eco1-range eco1-bench-fails eco1-mutants
+
+ci-final ci-eco1: $(ECO1)/patched
+
+# A lane's make gets -j 1, which takes it out of the job server of make ci
+# (make warns of it once a lane), so that only the lane's own -j options
+# set what runs at once. Each lane's output is printed whole when it ends.
+$(CI_LANES):
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 1 $(LANE_TARGETS) NUM_CORES=$(LANE_THREADS); status=$$?; \
+	echo "$@: exit $$status after $$(( $$(date +%s) - start )) s on $(LANE_THREADS) threads"; exit $$status
+
+# Lanes side by side
+ci:
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse $(CI_LANES)

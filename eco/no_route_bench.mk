@@ -208,9 +208,10 @@ $(ECO1_BENCH)/mutant_%/verdict: $(ECO1_BENCH)/mutant_%/obj/rce_tb
 	fi
 
 # Every mutant must be killed by the no_route run. The mutants build and run
-# side by side, each building on two cores.
+# side by side, NUM_CORES at a time, each on one core, so that they take
+# NUM_CORES threads in all.
 eco1-mutants: $(ECO1_REFERENCE)/obj/rce_tb
-	-$(MAKE) --no-print-directory -k -j $(NUM_CORES) $(ECO1_VERDICTS) NUM_CORES=2
+	-$(MAKE) --no-print-directory -k -j $(NUM_CORES) $(ECO1_VERDICTS) NUM_CORES=1
 	@status=0; for entry in $(NO_ROUTE_MUTANTS); do \
 	  name=$${entry%%:*}; verdict=$(ECO1_BENCH)/mutant_$$name/verdict; \
 	  if [ ! -f $$verdict ]; then \
