@@ -196,9 +196,14 @@ sign-off leaves out, the metal revision's bench runs, its `no_route` run at
 both settings, that run on the final drop's RTL (which must fail) and its
 23 mutants, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
-equivalence proof of the placed netlist and the early sign-off check. From
-a clean clone with an empty home folder it passed in 30.7 minutes on
-commit 7172f0c.
+equivalence proof of the placed netlist and the early sign-off check. It
+runs them in four lanes side by side, each a make of its own on pinned
+threads, 15 in all: the flow and the checks that need placement on eight,
+the function checks and reset runs on two, the final drop's runs and the
+metal revision's bench runs on two, and the metal revision's other runs
+and mutants on three. From a clean clone with an empty home folder it
+passed in 14.3 minutes on commit d237809, with other builds loading the
+machine (30.7 minutes one check at a time on commit 7172f0c).
 
 `make final` builds the base revision's routed layout and GDS,
 `make final-layout` the final drop's, from the patched copy in the same
