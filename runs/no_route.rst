@@ -20,7 +20,9 @@ netlist and GDS with the flow's last stage. ``signoff run
 signoff/rce_eco1.toml --record`` then ran whole on that layout. The layout
 of this record is that of commit 86cdcb3. Release 1.3 (commit c137498) rebuilt
 it bit for bit in a fresh clone and signed it off again with the release
-bars (run record Releases, section 7).
+bars (run record Releases, section 7). Sections 2 to 5 are the record of
+that layout. Release 1.4 made the same change again on the same database,
+in ten masks with every other wire held (section 7).
 
 Three layouts came before it, each judged at the flow's extraction or at
 sign-off, and each failure led to a change of the patch script.
@@ -224,13 +226,225 @@ pins alike with its layout's and with the base revision's. A fresh clone of
 commit 7181e58 with an empty build folder and home ran ``make eco1-layout``
 in 19 minutes, the final drop's flow included, and rebuilt the metal
 revision's database, DEF and netlist bit for bit (the GDS differs in the
-dates of its records). A release of the three layouts from a fresh clone,
-with their sign-offs, has not been run.
+dates of its records). Release 1.3 then rebuilt all three layouts in a
+fresh clone of commit c137498 with ``make signoff
+SIGNOFF_FLAGS=--release``, which signed each of them off with the release
+bars (run record Releases, section 7).
 
 6. Picture
 ==========
 
-The picture shows the routed metal revision with the 81 nets that the
-change routed again drawn over it (``make eco1-picture``).
+The picture shows release 1.4's routed metal revision with the 77 nets
+that the change routed again drawn over it (``make eco1-picture``).
+Release 1.3's picture, with its 81 nets, is the file of commit c137498.
 
 .. image:: rce_eco1_change.png
+
+7. Release 1.4
+==============
+
+7.1 What was run
+----------------
+
+Release 1.4 makes the same change (STATUS.no_route, ID 0x5243_0102, the
+same RTL and bench patches) on the same final-drop database, routes it on
+the layers of a budget derived net by net (Block Specification, section
+4.6.1), and holds every other wire. ``make eco1-layout`` built it from
+commit 1cb5a06 (the changed patch script, metal stage and make rules), and
+``signoff run signoff/rce_eco1.toml --record`` ran whole on it. A rebuild
+from the patch with its entry-pin lines (commit 74a44c9 onwards) gave the
+same metal-stage database, final database, DEF and netlist bit for bit.
+
+The comparisons with release 1.3 below come from release 1.3's layout
+rebuilt from commit 7671890 on the same machine. Its metal stage again
+routed 81 nets and reported +11.9 ps of setup and +6.8 ps of hold at the
+flow's extraction, as in section 4. Paths through the change were read on
+both databases with the metal stage's own commands (the flow's extraction,
+the change's new nets as through points).
+
+7.2 Attempts
+------------
+
+Each attempt ran the committed metal stage on the final drop's database.
+
+===  =======================  ===================================================  ===================================
+Run  Patch, layers            What the stage reported                              Change that followed
+===  =======================  ===================================================  ===================================
+a    Release 1.3's patch,     81 nets routed, 49,584 held, no routing fault; then  The changed registers take their
+     V1 to M4                 stopped on setup, -2.0 ps at SS: ``cfg_in_data[2]``  new data at a gate input that can
+                              through ``_38970_`` (OA331) and the spare OR2 of     carry it, off the late path
+                              p2_a to ``packet_low[2]``
+b    New patch, V1 to M4      Stopped before routing: ``net _08447_ loses its      The budget takes the layers of
+                              last load, and its wire has M5 at (176.208, 3.167)   ``_08447_``'s old wire
+                              off the budget V1 M2 V2 M3 V3 M4``
+c    New patch, V1 to M6      77 nets routed, 49,583 held, no violation or wiring  Signed off
+                              fault; setup +25.9 ps at SS, hold +6.6 ps at FF
+===  =======================  ===================================================  ===================================
+
+In run a the late paths of release 1.3 keep their new cells, and with
+their wires held to M2 to M4 the path from ``cfg_in_data[2]`` lost 15.9 ps
+against release 1.3's route (+13.9 ps).
+In run b the new data of ``packet_low[1]`` enters at C1 of the OA331
+``_38961_``, so ``_08447_``, which carried C1 from ``_38960_`` over 10.7 um
+of M6, keeps only its driver. A trial that cut that wire at its via to C1
+alone left dead ends on M1 to M6, which the route check counts as faults,
+so its old wire must be taken away whole, on M5 and M6 too. Two findings of
+trial runs of the stage, not kept, set its design: a do-not-touch mark on
+a net does not stop the router from moving its wire, while a special net
+is held as it is, and the router does not join a new wire to a special
+net's wire, so a held net's new pins are routed as a branch from one of
+its pins.
+
+7.3 Patch and spares
+--------------------
+
+The patch proves the same eight registers. It now uses 30 spares in 12
+clusters, against 35 in 13, listed by kind below.
+
+=======  ==========  ==========  =====================================================
+Kind     Release     Release     Clusters (release 1.4)
+         1.3         1.4
+=======  ==========  ==========  =====================================================
+nand2    9           9           n226, n264 (2), n114, p1_a, p0_b, n66, n188, n151
+buf      11          7           s30, n226, n114 (2), n151, p1_a, s182
+dff      5           5           n151 (flag), s30, n114, n226, p3_b
+nor2     2           2           p1_a, n151
+inv      3           2           n151, p1_b
+and2     1           2           p1_a (``packet_low[0]``), s182 (``packet_low[1]``)
+or2      2           1           p1_a
+mux      0           1           s182 (``packet_low[2]``)
+nand3    1           1           p1_a
+nor3     1           0
+=======  ==========  ==========  =====================================================
+
+.. code-block:: text
+
+   rectified: new data = table 0x8 of _08433_, _08571_
+   rectified: new data = table 0x8 of _08447_, _08571_
+   rectified at _38961_/C1, the input of OA331x1_ASAP7_75t_R that carries the change
+   rectified: new data = table 0xaaa8 of _08456_, u_config.no_route_flag$_SDFF_PP0_, _08410_, _08434_
+   rectified at _38970_/C1, the input of OA331x1_ASAP7_75t_R that carries the change
+
+The five flip-flops join the same chains as in release 1.3.
+
+7.4 Masks and nets
+------------------
+
+``make eco1-layers`` compared every layer with the final drop's.
+
+=======  ===============  =======  =======  ==================
+Layer    Shapes before    Removed  Added    Release 1.3
+                                            (removed, added)
+=======  ===============  =======  =======  ==================
+M1       706              0        0        0, 0
+V1       179,792          48       80       161, 200
+M2       232,205          90       201      339, 682
+V2       231,108          26       257      247, 857
+M3       194,311          32       268      283, 777
+V3       98,502           13       235      152, 488
+M4       89,600           11       250      159, 440
+V4       68,398           2        231      58, 226
+M5       83,154           4        278      123, 350
+V5       34,556           2        107      57, 148
+M6       33,218           1        54       56, 162
+V6       29,339           0        0        25, 134
+M7       15,120           0        0        17, 73
+V7-M9    410              0        0        0, 0
+=======  ===============  =======  =======  ==================
+
+The change costs the ten masks from V1 to M6, against twelve. Sign-off's
+``frozen`` check counted 77 nets rerouted, the 77 that the stage routed
+again (30 new nets, 19 tie nets, 28 nets of the layout), and 0 cells added,
+removed, resized or moved. The stage's own comparison found every one of
+the 49,583 held nets' wires unchanged, so no neighbour moved, against 74
+in release 1.3.
+
+7.5 Timing through the change
+-----------------------------
+
+The five worst setup paths at SS through the change's new nets, one per
+endpoint, at the flow's extraction, are listed below.
+
+=======================================  ====================  ======================  =======
+Endpoint                                 Release 1.3           Release 1.4             Change
+                                         (start, slack ps)     (start, slack ps)       (ps)
+=======================================  ====================  ======================  =======
+``packet_low[1]``                        ``cfg_in_data[1]``,   ``address[2]``,         +35.1
+                                         +11.9                 +47.0
+``packet_low[2]``                        ``cfg_in_data[2]``,   ``release_second``,     +53.0
+                                         +13.9                 +66.9
+``packet_low[0]``                        ``release_second``,   ``release_second``,     -0.8
+                                         +34.5                 +33.7
+Flag (``spare_n151_dff_0``)              pipe 1's              pipe 1's                -48.4
+                                         ``response_valid``,   ``response_valid``,
+                                         +117.3                +68.9
+``status_copy[72]`` (pipe 3 scan link)   +751.6                +740.6                  -11.0
+=======================================  ====================  ======================  =======
+
+The paths from ``cfg_in_data`` no longer pass the change, since the new
+data of ``packet_low[1]`` and ``[2]`` enters at C1 of their OA331 gates,
+and they keep the final drop's figures. The flag's set path from pipe 1
+is longer on M2 to M6 but keeps 68.9 ps. The five worst hold paths at FF
+through the change are the new scan links.
+
+=============================================  ===========  ===========
+Scan link (spare flip-flop to chain flop)      Release 1.3  Release 1.4
+=============================================  ===========  ===========
+s30 to ``status_bus[29]``                      +27.0        +27.8
+n114 to ``g_port[5]`` ``response_valid``       +30.3        +29.3
+n226 to pipe 2's ``select_valid``              +31.7        +31.1
+n151 (flag) to ``table_local``                 +37.5        +37.5
+p3_b to pipe 3's ``status_copy[72]``           +44.8        +47.8
+=============================================  ===========  ===========
+
+7.6 Sign-off
+------------
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rce_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS is the final drop's own (pipe 0's route table
+to its status scores, +38.7 ps, as in the final drop). The worst hold path
+at FF is ``req_data[137]`` to ``g_port[3]``'s ``request_word[17]``, +6.5
+ps, which has +8.3 ps in the final drop (sign-off of the final drop's
+``slack`` alone, on the same machine). No wire of it moved. The clock
+trunk net ``clknet_1_0_0_clk`` now runs beside two new nets on the same
+layers (``eco1_net_12`` for 19.6 um and ``eco1_net_0`` for 7.5 um, within
+0.4 um), gained 2.4 fF at FF, and clocks that register 2.9 ps later and
+the input delay's reference register 1 ps later. Hold is met, and the
+route keeps no spacing from clock nets beyond their own rule. The make targets of
+the layout's own checks (``make own-checks-eco1``) passed, with each
+failing case failing as it must.
+
+7.7 Release 1.3 against release 1.4
+-----------------------------------
+
+The two metal revisions are compared in the following table. Sign-off
+figures are from each one's whole sign-off, flow figures from the metal
+stage.
+
+=====================================  ================================  ================================
+Figure                                 Release 1.3                       Release 1.4
+=====================================  ================================  ================================
+Masks                                  12, V1 to M7                      10, V1 to M6
+Layers held                            M1, V7 to M9                      M1, V6 to M9
+Nets rerouted (sign-off ``frozen``)    155                               77
+Nets that the change routed            81                                77
+Neighbours moved                       74                                0
+Spares used                            35 in 13 clusters                 30 in 12 clusters
+Setup at SS, sign-off                  +15.3                             +38.7
+Hold at FF, sign-off                   +8.0                              +6.5
+Worst setup path through the change    ``cfg_in_data[1]`` to             ``release_second`` to
+(SS, flow's extraction)                ``packet_low[1]``, +11.9          ``packet_low[0]``, +33.7
+Worst hold path through the change     s30 scan link, +27.0              s30 scan link, +27.8
+(FF, flow's extraction)
+=====================================  ================================  ================================

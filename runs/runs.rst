@@ -425,3 +425,39 @@ placer's final figure unless global route is named.
      - 6,660.0
      - 46.4% (56.0% routed)
      - 4.6%
+   * - ``eco1`` release 1.4, run a
+     - 1cb5a06 metal stage on release 1.3's patch, V1 to M4
+     - Metal change routed, stopped on setup at the flow's extraction
+     - -2.0 (flow extraction, SS)
+     - not run
+     - +6.8 (flow extraction, FF)
+     - none (incremental route of 81 nets, all others held)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0% routed)
+     - 4.6%
+   * - ``eco1`` release 1.4, run b
+     - 1cb5a06 metal stage on the new patch, V1 to M4
+     - Stopped before routing: ``_08447_`` would lose its wire on M5 and M6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0% routed)
+     - 4.6%
+   * - ``eco1`` release 1.4 (metal revision)
+     - 1cb5a06, ``make eco1-layout``, sign-off ``--record``
+     - GDS, whole sign-off: PASS, own checks pass
+     - +38.7 (sign-off, func SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - none (incremental route of 77 nets on V1 to M6, all others held)
+     - 0
+     - 48,189
+     - 6,660.0
+     - 46.4% (56.0% routed)
+     - 4.6%

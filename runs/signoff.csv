@@ -23,14 +23,14 @@ rce_eco1,core_area_um2,17510
 rce_eco1,die_area_um2,18289.2
 rce_eco1,excepted_endpoints,4
 rce_eco1,exceptions,8
-rce_eco1,hold_slack_ns,0.008016
+rce_eco1,hold_slack_ns,0.006466
 rce_eco1,max_delays_ns,0.9596
 rce_eco1,period_ns,0.9596
-rce_eco1,power_mw,63.0627
-rce_eco1,setup_slack_ns,0.01531
+rce_eco1,power_mw,63.066
+rce_eco1,setup_slack_ns,0.038725
 rce_eco1,synth_cells,37007
 rce_eco1,timed_endpoints,28626
-rce_eco1,wire_length_um,580304
+rce_eco1,wire_length_um,579996
 rce_final,bench_latency_cycles,6
 rce_final,bench_routes_per_cycle,3.9946
 rce_final,bench_status_age_cycles,3

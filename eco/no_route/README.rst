@@ -90,14 +90,24 @@ Register                                         Change
                                                  again from spares, each pipe's term beside
                                                  its pipe
 ``u_config.packet_low[0]``                       Old data AND an existing ID-read term
-``u_config.packet_low[1]``                       Old data OR NOT that term
-``u_config.packet_low[2]``                       Old data OR the flag with two existing STATUS
-                                                 read terms
+``u_config.packet_low[1]``                       C1 of its OA331 (``_38961_``) AND that term,
+                                                 so the old data rises on an ID read
+``u_config.packet_low[2]``                       C1 of its OA331 (``_38970_``) from its old
+                                                 net, the flag and two existing STATUS read
+                                                 terms
 ===============================================  =============================================
 
-Long new wires get spare buffers, so that none breaks the slew limit and
-no net of the layout gains a long branch. The five new flip-flops join the
-scan chains.
+The new data of ``packet_low[1]`` and ``[2]`` enters at an input of the
+gate that makes the old data, off the late path from ``cfg_in_data``, so
+that path passes no new cell. Long new wires get spare buffers, so that
+none breaks the slew limit and no net of the layout gains a long branch.
+The five new flip-flops join the scan chains.
+
+The metal stage routes the 77 changed nets on V1 to M6, the budget that
+``make eco1-budget`` derives net by net (Block Specification, section
+4.6.2), and holds every other wire. ``make eco1-layers`` compares every
+layer's shapes with the final drop's and fails on a difference in M1 or
+from V6 up; ``make eco1-layers-fails`` shows it failing with M6 held too.
 
 ``make eco1-patch-fails`` shows the patch proof failing on a copy of the
 patch with two data nets swapped. ``make spare-check-eco1`` holds the used
