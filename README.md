@@ -18,14 +18,15 @@ same outline and pins. The final drop's layout is the tapeout database:
 from release 1.2 it carries 650 spare cells in 25 clusters, so that a later
 change can be made in metal and vias only. The metal revision is such a
 change: STATUS.no_route and ID 0x5243_0102 (`eco/no_route/`), wired from
-35 of the spares on the final drop's routed layout, with every cell and
-fill cell in place.
+30 of the spares on the final drop's routed layout in the ten masks from
+V1 to M6, with every cell and fill cell in place and every other wire
+held.
 
 | Layout | Build | Sign-off | For |
 |---|---|---|---|
 | Base revision | `build/rce`, `make final` | `signoff/rce.toml` | System bring-up, without the ordered class |
 | Final drop | `build/final`, `make final-layout` | `signoff/rce_final.toml` | The tapeout database: ordered delivery, spare cells |
-| Metal revision | `build/eco1`, `make eco1-layout` | `signoff/rce_eco1.toml` | The final drop's masks below V1 with the no-route flag in metal |
+| Metal revision | `build/eco1`, `make eco1-layout` | `signoff/rce_eco1.toml` | The final drop's masks but V1 to M6, with the no-route flag in metal |
 
 ![Routed layout of the base revision](runs/rce_route.png)
 
@@ -38,9 +39,9 @@ Revision), a fresh clone's `make signoff` on commit 933d4e7; every release
 since has rebuilt that layout bit for bit. The final drop's are release
 1.2's, from the whole sign-off run on the layout of commit 3d429c2 (run
 record Final Drop with Spare Cells). Release 1.0.1's final drop, without
-spares, is compared there. The metal revision's come from its whole
-sign-off run on the layout of commit 86cdcb3 (run record Metal Revision),
-which release 1.3 rebuilt bit for bit.
+spares, is compared there. The metal revision's come from release 1.4's
+whole sign-off run on the layout of commit 1cb5a06 (run record Metal
+Revision, section 7), where release 1.3's are compared.
 
 | Requirement | Target | Base revision | Final drop | Metal revision | Run |
 |---|---|---|---|---|---|
@@ -50,15 +51,17 @@ which release 1.3 rebuilt bit for bit.
 | Outline (die area) | at most 18,289.2 um2 | 302.40 x 60.48 um | same | same | sign-off `goals`, `frozen` |
 | Cells, synthesis and routed | planned 34,532 and 45,084 | 34,532 and 45,084 | 36,961 and 48,189 | 37,007 and 48,189 | sign-off `size`, `make vt-share` |
 | Utilization of the scan-inserted netlist | near 43.5%; final drop 47% | 43.6% (50.6% routed) | 46.4% (56.0% routed) | as the final drop | `check-floorplan`, `check-floorplan-final` |
-| Spare cells of the final drop | at least 1% of the routed cells, in clusters as planned | none | 650 (1.35%) in 25 clusters, 100 tie cells | 35 used, 615 left | `make spare-check` |
+| Spare cells of the final drop | at least 1% of the routed cells, in clusters as planned | none | 650 (1.35%) in 25 clusters, 100 tie cells | 30 used, 620 left | `make spare-check` |
 | SLVT share of cells | at most 35% | 4.2% | 4.6% | 4.6% | `make vt-share` |
-| Setup, both modes, SS/TT/FF | no violation; final drop at least release 1.0.1's +27.3 ps at SS | +18.9 / +167.1 / +244.1 ps | +38.7 / +184.9 / +250.8 ps | +15.3 / +164.5 / +246.5 ps | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +16.8 / +11.5 / +8.0 ps | +16.8 / +13.1 / +8.0 ps | sign-off `slack` |
+| Setup, both modes, SS/TT/FF | no violation; final drop at least release 1.0.1's +27.3 ps at SS | +18.9 / +167.1 / +244.1 ps | +38.7 / +184.9 / +250.8 ps | +38.7 / +186.0 / +250.9 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | no violation | +19.8 / +15.8 / +8.8 ps | +16.8 / +11.5 / +8.0 ps | +16.8 / +10.7 / +6.5 ps | sign-off `slack` |
 | Port registers from the mean clock arrival | within 48 ps | 11.3 ps at SS | 21.8 ps at SS | 21.8 ps at SS | sign-off `clocks`, `make port-clocks` |
 | Static IR drop per rail, 3 mW per SRAM | at most 3% | VDD 2.09%, VSS 2.49% | VDD 2.13%, VSS 2.55% | VDD 2.13%, VSS 2.55% | sign-off `ir`, `make ir-drop` |
 | Power at TT on the workload | reported | 60.7 mW | 63.0 mW | 63.1 mW | sign-off `power` |
 | DRC, LVS, routing | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Pins, pin order and floorplan of the final drop | as the base | | unchanged | unchanged, base layers frozen | sign-off `frozen`, `make floorplan-frozen`, `make lef-pins` |
+| Masks of the metal change | fewer than release 1.3's 12, none outside the budget | | | 10, V1 to M6; M1 and V6 up unchanged | `make eco1-layers`, `make eco1-budget` |
+| Nets rerouted by the metal change | the change's own only | | | 77, no neighbour moved | sign-off `frozen` |
 | Scan shift through all 16 chains | every bit | 512 bits a chain | 512 bits a chain | 512 bits a chain | `make scan-shift` |
 
 The rule deck checks a sample of the die's 10 um windows (44 of 217 in
@@ -126,14 +129,15 @@ either revision, so revision 1.1 was not released and main carries release
 1.0.1's design (run record Revision 1.1 Attempts). The next revision would
 hold each pipe's whole logic in its strip.
 
-The metal revision costs twelve masks, V1 to M7 (M1 and V7 to M9 are
-unchanged): the router took every signal layer for the new nets and moved
-the wires of 74 neighbouring nets besides the 81 it routed again. Holding
-the other nets' wires and routing the change on fewer layers would cost
-fewer masks; it was not tried. The change also takes setup at SS from
-+38.7 to +15.3 ps: the read data of `packet_low[2]`, whose old data comes
-from an input port with 430 ps of input delay, now passes a spare OR2 gate
-(run record Metal Revision, sections 3 and 4).
+The metal revision costs ten masks, V1 to M6, and not the six of V1 to
+M4 that every other net of the change would need: the new data of
+`packet_low[1]` enters at an input whose old net, `_08447_`, runs on M5
+and M6 and must be taken away (Block Specification, section 4.6.2). On V1
+to M4 with release 1.3's patch, which keeps the change on the late path
+from `cfg_in_data`, setup at SS was -2.0 ps at the flow's extraction (run
+record Metal Revision, section 7.2). Hold at FF is +6.5 ps against the
+final drop's +8.0: no wire moved, but two new nets run beside the clock
+trunk net `clknet_1_0_0_clk` and add 2.4 fF to it (section 7.6).
 
 ## Release
 
@@ -172,9 +176,9 @@ final drop as patches that hold at every `NONMIN_CANDIDATES` setting from
 and the final drop's spare cells with their table and check.
 
 Also closed: the metal revision's RTL and bench patches, its reference
-netlist, the patch derived from it and proved, the metal stage and the
-sign-off of its layout, with its spares, nets, masks and timing in the run
-record Metal Revision.
+netlist, the patch derived from it and proved, the metal stage with its
+layer budget and held wires, and the sign-off of its layout, with its
+spares, nets, masks and timing in the run record Metal Revision.
 
 Open: the global-route overflow of the base revision and the final drop,
 under Known weaknesses.
@@ -202,8 +206,9 @@ threads, 15 in all: the flow and the checks that need placement on eight,
 the function checks and reset runs on two, the final drop's runs and the
 metal revision's bench runs on two, and the metal revision's other runs
 and mutants on three. From a clean clone with an empty home folder it
-passed in 14.3 minutes on commit d237809, with other builds loading the
-machine (30.7 minutes one check at a time on commit 7172f0c).
+passed in 12.8 minutes on commit 007b376, with nothing else running (30.7
+minutes one check at a time on commit 7172f0c). The lanes took 8.7, 8.9,
+10.0 and 12.7 minutes.
 
 `make final` builds the base revision's routed layout and GDS,
 `make final-layout` the final drop's, from the patched copy in the same
@@ -238,9 +243,12 @@ copy. `make eco1-synth` synthesizes the changed RTL into the reference,
 `make eco1-patch` derives the patch from it and proves it
 (`build/eco1/patch/report.txt` lists the registers added and changed, the
 spares used and the proofs), and `make eco1-layout` rewires the spares,
-routes the changed nets and writes the layout. `make eco1-layers` lists the
+routes the changed nets on the budget's layers with every other wire held
+and writes the layout. `make eco1-budget` derives the layers that each
+changed net needs (`runs/rce_eco1_budget.csv`), `make eco1-layers` lists the
 routing shapes of each layer that differ from the final drop's, the masks
-that the change costs, `make spare-check-eco1` holds the used spares to the
+that the change costs, and fails on a layer outside the budget,
+`make spare-check-eco1` holds the used spares to the
 patch, and `make eco1-picture` draws the changed nets. The patch script
 needs the SAT solver of `requirements.txt`, which its rule installs from
 PyPI where it is missing.
