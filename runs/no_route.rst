@@ -357,7 +357,8 @@ The change costs the ten masks from V1 to M6, against twelve. Sign-off's
 again (30 new nets, 19 tie nets, 28 nets of the layout), and 0 cells added,
 removed, resized or moved. The stage's own comparison found every one of
 the 49,583 held nets' wires unchanged, so no neighbour moved, against 74
-in release 1.3.
+in release 1.3. The layouts carry no metal fill, and the fill cells stay
+as they were, so no fill changed.
 
 7.5 Timing through the change
 -----------------------------

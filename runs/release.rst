@@ -1,6 +1,6 @@
 ..
    --------------------------------------------------------------------------
-   release.rst : release runs of the layouts, 1.0 to 1.3
+   release.rst : release runs of the layouts, 1.0 to 1.4
    --------------------------------------------------------------------------
 
 =====================
@@ -8,7 +8,7 @@ Run Record: Releases
 =====================
 
 Sections 1 to 4 record release 1.0, section 5 release 1.0.1, section 6
-release 1.2 and section 7 release 1.3.
+release 1.2, section 7 release 1.3 and section 8 release 1.4.
 
 1. What was run
 ===============
@@ -300,3 +300,86 @@ commit c137498. Global routing of the base revision and the final drop
 ends over the adjusted capacity as in release 1.2, a figure of the flow
 (README, Known weaknesses); the metal revision routes only its changed
 nets, incrementally, on the final drop's routing.
+
+8. Release 1.4
+==============
+
+8.1 From a clean checkout, with the release bars
+------------------------------------------------
+
+Release 1.4 is commit 7be969a. It makes the metal revision again in ten
+masks, V1 to M6, with every other wire held (run record Metal Revision,
+section 7), and changes neither the base revision nor the final drop. It
+ran in a fresh clone of that commit with an empty build folder, an empty
+home folder and eight threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+
+and exited 0 after 2 h 38 min. The verdict lines and the end of the run are
+listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS rce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   ok:   build/rce/views/rce.lef and build/final/views/rce.lef: 1564 pins alike in name, direction, layer and shape
+   ok:   build/rce/views/rce.lef and build/eco1/views/rce.lef: 1564 pins alike in name, direction, layer and shape
+   rce: 1 gcell over capacity after global routing (a figure of the flow, not a target)
+   final: 965 gcells over capacity after global routing (a figure of the flow, not a target)
+   exit 0
+
+The fresh clone has no copy of the locked limits beside it, so each run's
+``lock`` check was not applicable there, where release 1.3's clone had
+one. ``signoff lock`` in the work tree, on the same commit with the lock
+beside it, passed (``LOCK PASS``, 0 of 8 locked files missing or
+changed), and the ``record`` check of each run compared its figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   rce        PASS  record       18 of 18 items passed, 0 s
+   rce_final  PASS  frozen       3 of 3 items passed, 338 s
+   rce_final  PASS  record       18 of 18 items passed, 0 s
+   rce_eco1   PASS  frozen       4 of 4 items passed, 352 s
+   rce_eco1   PASS  record       18 of 18 items passed, 0 s
+
+Each report names itself a release run with no check left unrun. The
+three runs took about 33, 30 and 31 minutes. Every own check of the three
+layouts passed, and each one's failing case failed (the ``FAIL:`` and
+``ERROR`` lines of the run's log come from those cases and from the
+global-route stage's own report). The views of all three were built, each
+abstract's pins matched its layout, and the final drop's and the metal
+revision's matched the base revision's.
+
+8.2 Layouts rebuilt
+-------------------
+
+The fresh clone's layouts were compared by their SHA-256 sums with the
+layouts built in the work tree on the same machine: the base revision and
+the final drop from release 1.3's commit 7671890, and the metal revision
+from the files of commit 1cb5a06 that it signed off with ``--record``. A
+second build of the final drop from commit 7671890, in a work tree of its
+own, gave the same sums. Release 1.3's own files were built on a machine
+that has since been replaced, and their sums were not kept, so the
+comparison with release 1.3 is by rebuilding its commit.
+
+============================  ===============================================================
+Layout                        Same bit for bit (SHA-256, first 12 digits)
+============================  ===============================================================
+Base revision                 Final database e918a6c2224c, DEF c73b8e1773f4, netlist
+                              0695198bf990
+Final drop                    Final database 09402b875396, status hold ECO stage's database
+                              7ab462ae169d, DEF d9e2de201e9d, netlist 15d5777e58b1
+Metal revision                Changed RTL's netlist d3688a0efb5b, patch 019ab2b4a30c, final
+                              database 22ff38cc6bf0, DEF 1d6af2ef608d, netlist 57c097710f08
+============================  ===============================================================
+
+8.3 Status
+----------
+
+All three layouts are signed off in release 1.4. The tag ``v1.4`` marks
+commit 7be969a. The base revision and the final drop are release 1.3's
+layouts, rebuilt bit for bit, and the metal revision is release 1.4's own.

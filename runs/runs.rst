@@ -461,3 +461,15 @@ placer's final figure unless global route is named.
      - 6,660.0
      - 46.4% (56.0% routed)
      - 4.6%
+   * - ``release`` 1.4 (all three layouts)
+     - 7be969a, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS, three whole sign-offs with release bars: PASS, own checks pass
+     - +18.9 / +38.7 / +38.7 (base, final drop, metal revision; sign-off, func SS)
+     - 0
+     - +8.8 / +8.0 / +6.5 (sign-off, FF)
+     - as release 1.3; metal revision 77 nets on V1 to M6
+     - 0
+     - 45,084 / 48,189 / 48,189
+     - 6,023.4 / 6,660.0 / 6,660.0
+     - 43.6% / 46.4% / 46.4%
+     - 4.2% / 4.6% / 4.6%

@@ -71,20 +71,22 @@ IR drop are estimates.
 
 ## Status
 
-All three layouts are signed off, in release 1.3 (commit c137498, tag
-`v1.3`). A fresh clone's `make signoff SIGNOFF_FLAGS=--release` on that
+All three layouts are signed off, in release 1.4 (commit 7be969a, tag
+`v1.4`). A fresh clone's `make signoff SIGNOFF_FLAGS=--release` on that
 commit, with an empty build folder and home folder, rebuilt the three
 layouts, passed the three whole sign-offs as release runs beside the
-locked limits and bench, in both modes at SS, TT and FF (SIGNOFF PASS),
-passed every own check of each layout, built the views of all three and
-compared their pins, and exited 0 after 2 h 28 min (run record Releases,
-section 7). The base revision is release 1.0.1's layout bit for bit and
-the final drop release 1.2's; the final drop carries the spare cells and
-the status hold ECO (run record Final Drop with Spare Cells), and the
-metal revision is the layout signed off in its run record, rebuilt bit for
-bit. The testbench (`tb/`) and the final drop's bench patch equal the
-locked copies and are not edited; a bench item that fails would be listed
-in `tb/pending`, which holds none.
+bench, in both modes at SS, TT and FF (SIGNOFF PASS), passed every own
+check of each layout, built the views of all three and compared their
+pins, and exited 0 after 2 h 38 min (run record Releases, section 8). The
+clone had no copy of the locked limits beside it, so its `lock` checks
+were not applicable; `signoff lock` on the same commit in the work tree
+passed. The base revision and the final drop are release 1.3's layouts
+bit for bit (release 1.0.1's and release 1.2's); the final drop carries
+the spare cells and the status hold ECO (run record Final Drop with Spare
+Cells), and the metal revision is the layout signed off in its run record,
+section 7, rebuilt bit for bit. The testbench (`tb/`) and the final drop's
+bench patch equal the locked copies and are not edited; a bench item that
+fails would be listed in `tb/pending`, which holds none.
 
 The metal revision is made by `make eco1-layout` from the final drop's
 routed database. Its whole sign-off has the base layers, pins and outline
@@ -141,6 +143,13 @@ trunk net `clknet_1_0_0_clk` and add 2.4 fF to it (section 7.6).
 
 ## Release
 
+Release 1.4 is commit 7be969a, tagged `v1.4`. It holds release 1.3's base
+revision and final drop, bit for bit, and the metal revision made again
+on the same final-drop database in the ten masks from V1 to M6, with
+every other wire held: 77 nets routed, no neighbour moved, 30 spares,
+setup +38.7 ps at SS and hold +6.5 ps at FF (run record Metal Revision,
+section 7, which compares it with release 1.3's).
+
 Release 1.3 is commit c137498, tagged `v1.3`. It holds the three layouts:
 the base revision (release 1.0.1's) for system bring-up, the final drop
 (release 1.2's) as the tapeout database, and the metal revision, the final
@@ -181,11 +190,13 @@ layer budget and held wires, and the sign-off of its layout, with its
 spares, nets, masks and timing in the run record Metal Revision.
 
 Open: the global-route overflow of the base revision and the final drop,
-under Known weaknesses.
+and the metal revision's two layers above M4 for one net and its 1.5 ps
+of hold lost to coupling onto a clock net, both under Known weaknesses.
 
 The figures of this README come from the runs of commits 933d4e7 (base
-revision), 3d429c2 (final drop) and 86cdcb3 (metal revision), and release
-1.3's run on c137498, which rebuilt all three bit for bit.
+revision), 3d429c2 (final drop) and 1cb5a06 (metal revision), and release
+1.4's run on 7be969a, which rebuilt all three bit for bit. The CI time is
+that of commit 007b376.
 
 ## Use
 
