@@ -32,6 +32,19 @@ $(ECO1)/patched: $(ECO1)/inputs.sha
 
 eco1-rtl: $(ECO1)/patched
 
+# The base revision's reset bench, with a STATUS read at the end
+ECO1_RESET_X_PATCH := eco/no_route/reset_x.patch
+ECO1_RESET_X_BENCH  = $(ECO1)/reset-x/tb/rce_reset_x_tb.sv
+
+.PHONY: eco1-reset-x-bench
+
+$(ECO1_RESET_X_BENCH): tb/rce_reset_x_tb.sv $(ECO1_RESET_X_PATCH)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp tb/rce_reset_x_tb.sv $@
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1)/reset-x -i $(abspath $(ECO1_RESET_X_PATCH))
+
+eco1-reset-x-bench: $(ECO1_RESET_X_BENCH)
+
 # =============================================================================
 # Reference netlist
 # =============================================================================

@@ -39,16 +39,18 @@ $(ECO1_BENCH)/obj/rce_tb: $(ECO1_BENCH)/inputs.sha
 	  $(FINAL_MODELS) $(ECO1_RTL_FILES) $(ECO1_TB_FILES) \
 	  > $(ECO1_BENCH)/build.log 2>&1 || { tail -20 $(ECO1_BENCH)/build.log; exit 1; }
 
-# Every run of the metal revision's design description, and the final drop's
-# runs that it leaves out for the no-route run, judged as final-bench-runs
-# judges the final drop's. All runs together must take less than 40 seconds.
+# Every run of the metal revision's design description, and every run of the
+# base revision's and the final drop's that it leaves out, judged as
+# final-bench-runs judges the final drop's. All runs together must take less
+# than 40 seconds.
 eco1-bench-runs: $(ECO1_BENCH)/obj/rce_tb
 	@status=0; folder=$(ECO1_BENCH); label=; start=$$(date +%s%N); \
 	while read -r run; do \
 	  run=$${run// /,}; \
 	  $(eco1_run); \
 	done < <(python3 -c 'import json; runs = json.load(open("$(ECO1_DESIGN)"))["bench"]["plusargs"]; \
-	  print("\n".join(runs + [run for run in json.load(open("$(FINAL_DESIGN)"))["bench"]["plusargs"] if run not in runs]))'); \
+	  others = [run for name in ("design.json", "$(FINAL_DESIGN)") for run in json.load(open(name))["bench"]["plusargs"]]; \
+	  print("\n".join(runs + [run for index, run in enumerate(others) if run not in runs and run not in others[:index]]))'); \
 	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	echo "runs took $$milliseconds ms"; \
 	if [ $$milliseconds -ge 40000 ]; then echo "FAIL the runs take 40 s or more"; status=1; fi; \
