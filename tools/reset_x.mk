@@ -8,21 +8,21 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 RESET_X      := $(BUILD)/reset-x
 RESET_X_BAD  := $(RESET_X)/bad/rce_config.sv
-RESET_X_TB   := tb/fakeram_256x64_model.sv \
-                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                tb/rce_reset_x_tb.sv
+RESET_X_MODELS := tb/fakeram_256x64_model.sv \
+                  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_X_TB     := $(RESET_X_MODELS) tb/rce_reset_x_tb.sv
 
 # poppy starts every register, latch and memory word at X unless --x-initial
 # or --two-state says otherwise, so neither is given. The cell file brings
 # the clock gate's latch as the kit models it.
 RESET_X_SIM   = timeout 300 $(POPPY) sim --top rce_reset_x_tb --timescale 1ns/1ps --threads 2 --build-threads 2
 
-.PHONY: reset-x reset-x-fails reset-x-final reset-x-final-fails
+.PHONY: reset-x reset-x-fails reset-x-final reset-x-final-fails reset-x-eco1 reset-x-eco1-fails
 
-# $(1): sources, $(2): log, $(3): plusargs
+# $(1): sources, $(2): log, $(3): plusargs, $(4): bench, the base one if empty
 define reset_x_run
 	@mkdir -p $(dir $(2))
-	@$(RESET_X_SIM) $(1) $(RESET_X_TB) $(3) > $(2) 2>&1; \
+	@$(RESET_X_SIM) $(1) $(or $(4),$(RESET_X_TB)) $(3) > $(2) 2>&1; \
 	  status=$$?; grep -E '^(INFO|ERROR|BENCH)' $(2); echo "poppy exit $$status"; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(2) && ! grep -q '^ERROR' $(2)
 endef
@@ -83,3 +83,26 @@ reset-x-final-fails: final-rtl
 	@if $(RESET_X_SIM) $(RTL_FILES) $(RESET_X_TB) $(RESET_X_TRAFFIC) > $(RESET_X_FINAL)/ordered_on_base/reset_x.log 2>&1; then \
 	  echo "the ordered reset run passed the base RTL"; exit 1; fi
 	grep -m1 -E 'cycle [0-9]+: $(RESET_X_EXIT)' $(RESET_X_FINAL)/ordered_on_base/reset_x.log
+
+# =============================================================================
+# Metal revision with ordered traffic
+# =============================================================================
+
+# The metal revision's copy of the bench reads STATUS after the requests.
+RESET_X_ECO1    = $(ECO1)/reset-x
+RESET_X_ECO1_TB = $(RESET_X_MODELS) $(ECO1_RESET_X_BENCH)
+
+reset-x-eco1: eco1-rtl eco1-reset-x-bench
+	$(call reset_x_run,$(ECO1_RTL_FILES),$(RESET_X_ECO1)/reset_x.log,$(RESET_X_TRAFFIC),$(RESET_X_ECO1_TB))
+
+# The run must fail on a copy of the configuration unit whose no-route flag
+# has no reset, and name the STATUS answer as unknown.
+reset-x-eco1-fails: eco1-rtl eco1-reset-x-bench
+	@mkdir -p $(RESET_X_ECO1)/no_route_flag_without_reset
+	sed -f tests/cases/reset_x/no_route_flag_without_reset.sed $(ECO1)/rtl/rce_config.sv \
+	  > $(RESET_X_ECO1)/no_route_flag_without_reset/rce_config.sv
+	! cmp -s $(ECO1)/rtl/rce_config.sv $(RESET_X_ECO1)/no_route_flag_without_reset/rce_config.sv
+	@if $(RESET_X_SIM) $(subst $(ECO1)/rtl/rce_config.sv,$(RESET_X_ECO1)/no_route_flag_without_reset/rce_config.sv,$(ECO1_RTL_FILES)) \
+	  $(RESET_X_ECO1_TB) $(RESET_X_TRAFFIC) > $(RESET_X_ECO1)/no_route_flag_without_reset/reset_x.log 2>&1; then \
+	  echo "the ordered reset run passed a no-route flag without reset"; exit 1; fi
+	grep -m1 -E 'cycle [0-9]+: cfg_out_data is unknown' $(RESET_X_ECO1)/no_route_flag_without_reset/reset_x.log
