@@ -184,8 +184,11 @@ CORNERS     := SS TT FF
 PORT_CLOCKS  = FINAL_DEF=$(BUILD)/final/rce.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics SDC=constraints/rce_func.sdc \
                $(OPENROAD) -exit -no_init scripts/check_port_clocks.tcl
 
-OWN_CHECKS  := netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
-               vt-share vt-share-fails ir-drop ir-drop-fails reset-x reset-x-fails
+# Every revision runs these on its own netlist, layout and sign-off run, and
+# adds the four-state runs of its own RTL.
+LAYOUT_CHECKS := netlist-names netlist-names-fails scan-shift scan-shift-fails port-clocks port-clocks-fails \
+                 vt-share vt-share-fails ir-drop ir-drop-fails
+OWN_CHECKS    := $(LAYOUT_CHECKS) reset-x reset-x-fails
 
 .PHONY: signoff signoff-base signoff-final signoff-eco1 own-checks $(OWN_CHECKS) route-overflow route-overflow-fails
 
@@ -302,8 +305,8 @@ FROZEN_BASE        = $(BASE_BUILD)/final/rce.def
 FROZEN_FINAL       = $(FINAL_BUILD)/final/rce.def
 FROZEN_CASES       = $(FINAL_BUILD)/frozen
 
-OWN_CHECKS_FINAL  := floorplan-frozen floorplan-frozen-fails spare-check spare-check-fails \
-                     $(filter-out reset-x reset-x-fails,$(OWN_CHECKS)) reset-x-final reset-x-final-fails
+OWN_CHECKS_FINAL  := floorplan-frozen floorplan-frozen-fails spare-check spare-check-fails $(LAYOUT_CHECKS) \
+                     reset-x-final reset-x-final-fails final-bench-four-state final-bench-fails
 
 .PHONY: own-checks-final floorplan-frozen floorplan-frozen-fails
 
@@ -338,7 +341,7 @@ floorplan-frozen-fails:
 
 ECO1_SIGNOFF_OUT ?= build/signoff/rce_eco1
 OWN_CHECKS_ECO1  := floorplan-frozen eco1-patch-fails spare-check-eco1 spare-check-eco1-fails eco1-layers eco1-layers-fails \
-                    $(filter-out reset-x reset-x-fails,$(OWN_CHECKS))
+                    $(LAYOUT_CHECKS) reset-x-eco1 reset-x-eco1-fails eco1-bench-four-state
 
 .PHONY: own-checks-eco1
 
@@ -517,7 +520,9 @@ ci-flow:     LANE_TARGETS = place check-placed check-placed-fails check-floorpla
 ci-function: LANE_THREADS = 2
 ci-function: LANE_TARGETS = function reset-x reset-x-fails
 ci-final:    LANE_THREADS = 2
-ci-final:    LANE_TARGETS = final-range final-extra eco1-bench-runs
+ci-final:    LANE_TARGETS = reset-x-final reset-x-final-fails final-bench-four-state final-bench-fails \
+                            reset-x-eco1 reset-x-eco1-fails eco1-bench-four-state \
+                            final-range final-extra eco1-bench-runs
 ci-eco1:     LANE_THREADS = 3
 ci-eco1:     LANE_TARGETS = eco1-range eco1-bench-fails eco1-mutants
 
