@@ -64,9 +64,10 @@ packet formats, the register map and the timing of writes during traffic.
 The final drop latches every port that is seen dead, or named as the dead
 port of a re-issued request, in DOWN_LO and DOWN_HI, and its ordered flows
 avoid those ports. Before ordered traffic starts, and once the links are
-up, the management tile writes all ones to both registers. After a link
-recovers it clears that port's bit only when the flows that moved away from
-it have drained.
+up, the management tile writes all ones to both registers. After that it
+clears a port's bit only once the port is alive again and every ordered flow
+that the bit has kept off the port has drained, whether that flow moved away
+from the port or started while the bit was set.
 
 A request that arrives from another router of the same group leaves the
 group on a global port in both revisions, so route tables may list local
@@ -83,7 +84,9 @@ scan flip-flop has only an inverted output, so the data inverts at every
 stage, and the pattern seen at ``scan_out`` follows from the chain's order
 and length, which the flow records for each build. A reset must follow scan
 before functional operation, because the SRAM contents and every register
-are then unknown.
+are then unknown. ``test_mode`` must be 0 before ``rst_n`` rises and must
+stay 0 in functional operation, because the clearing sweep writes nothing
+while it is 1.
 
 5. Views
 ========

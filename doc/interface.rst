@@ -289,9 +289,10 @@ transfer, with ``cfg_in_last`` set on the last word of each packet. Every
 packet is answered by exactly one packet on the ``cfg_out`` stream, with
 ``cfg_out_last`` on its last word. Packets are handled one at a time. The
 decoder accepts the header of the next packet only after the previous answer
-has been sent completely, and ``cfg_in_ready`` is low in between.
-``cfg_out_valid`` stays high and the answer word stays unchanged until
-``cfg_out_ready`` takes it.
+has been sent completely. ``cfg_in_ready`` is low from the cycle after a
+packet's last word is accepted, and is 1 again in the cycle after the
+answer's last word is taken. ``cfg_out_valid`` stays high and the answer
+word stays unchanged until ``cfg_out_ready`` takes it.
 
 5.2 Packets
 -----------
@@ -358,27 +359,42 @@ early is answered after that word. After a reset the first word accepted is
 taken as a header, so the stream is in step again after the next word that
 carries ``cfg_in_last``.
 
+Let the last word of a packet, the one with ``cfg_in_last``, be accepted in
+cycle ``t``. The answer header is valid from cycle ``t+4`` for a register
+packet or any packet answered with an error, and from cycle ``t+8`` for a
+table packet.
+
 5.4 Table access timing
 -----------------------
 
 Let the last word of a table packet be accepted in cycle ``t``. The tables
 are read or written in a single cycle ``a`` with ``t+1 <= a <= t+8``, and no
-port of any pipe is granted in cycle ``a``. A lookup granted before ``a``
+port of any pipe is granted in cycle ``a``. A table packet answered with an
+error has no cycle ``a``, so no grant is lost. A lookup granted before ``a``
 sees the old entry and one granted after ``a`` sees the new one. Seen from
 the ports, a response in cycle ``t+5`` or earlier reflects the old entry, a
 response in cycle ``t+14`` or later reflects the new entry, and a response in
 between may reflect either. The answer's header is sent after cycle ``a``.
 
-5.5 Register writes
--------------------
+5.5 Register access timing
+--------------------------
 
 A register write whose data word is accepted in cycle ``t`` takes effect in
 one cycle between ``t+4`` and ``t+8``. Responses in cycle ``t+5`` or earlier
 use the old value, and responses in cycle ``t+14`` or later the new value.
-The order is free for responses in between, which may reflect any mix of old
-and new register fields. When CTRL.enable is cleared, ``req_ready`` falls
-within the same bounds, and every request already accepted is still
-answered.
+For a response in between, each use of a field by its lookup may take the
+old value or the new one, and two uses in the same lookup can differ. For
+example, a GLOBAL bit can be old for a random draw and new for a table slot
+or for the response VC, and ENGINE can be old for the no-route decision and
+new for the port that the no-route response names. When CTRL.enable is
+cleared, ``req_ready`` falls within the same bounds, and every request
+already accepted is still answered.
+
+A ``REG_READ`` whose last word is accepted in cycle ``t`` returns the
+register as it stands in cycle ``t+3``, so it reflects every write whose
+answer came before it. A read of DOWN_LO or DOWN_HI returns the bits that a
+lookup granted in cycle ``t+2`` sees (section 8.2), which cover the events
+of cycles up to ``t+1``.
 
 5.6 Register map
 ----------------
@@ -389,8 +405,8 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes.
 Addr     Name        Access  Reset            Fields
 =======  ==========  ======  ===============  ===========================================================
 0x00     CTRL        RW      0                [0] enable: routing on, ports may accept requests
-0x01     STATUS      RO/W1C  0                [0] sweep_done (RO), [1] parity_error (write 1 to clear)
-                                                  [2] no_route (write 1 to clear), metal revision only
+0x01     STATUS      RO/W1C  0                [0] sweep_done (RO), [1] parity_error (write 1 to clear),
+                                              [2] no_route (write 1 to clear), metal revision only
 0x02     ENGINE      RW      0                [1:0] engine_base
 0x03     LOCATION    RW      0                [8:0] group, [20:16] router
 0x04     TERMINAL    RW      0                [5:0] terminal_base, first terminal port of this router
@@ -398,6 +414,12 @@ Addr     Name        Access  Reset            Fields
 0x06     GLOBAL_HI   RW      0                [31:0] global ports 63 to 32
 0x07     ROUTING     RW      0                [5:0] nonmin_bias, [9:8] random_hops
 0x08     SEED        RW      0x0000_0001      [31:0] LFSR seed; a write reloads every pipe's LFSR
+0x09     DOWN_LO     RO/W1C  0                [31:0] down bits of ports 31 to 0 (section 8.2),
+                                              final drop and metal revision only, BAD_ADDRESS
+                                              in the base revision
+0x0A     DOWN_HI     RO/W1C  0                [31:0] down bits of ports 63 to 32 (section 8.2),
+                                              final drop and metal revision only, BAD_ADDRESS
+                                              in the base revision
 0x0F     ID          RO      see below        Engine identity and revision
 =======  ==========  ======  ===============  ===========================================================
 
@@ -435,30 +457,34 @@ address ``g[7:0]`` of SRAM bank ``g[8]`` in every pipe.
 
 ``rst_n`` passes a two-flop synchronizer. The internal reset is asserted from
 the second rising edge after ``rst_n`` falls until the second rising edge
-after it rises. The clock must run during reset. While the internal reset is
-asserted, ``req_ready``, ``cfg_in_ready``, ``rsp_valid`` and
-``cfg_out_valid`` are 0. A reset drops every request in flight and every
-configuration packet in progress without an answer. Registers return to
-their reset values, both pointers of every pipe return to 0, the LFSRs reload
-from the SEED reset value and every local-table entry becomes invalid. The
-ingress tiles and the management tile are reset with the engine.
+after it rises, and ``m`` denotes the first cycle after it. The clock must
+run during reset. While the internal reset is asserted, ``req_ready``,
+``cfg_in_ready``, ``rsp_valid`` and ``cfg_out_valid`` are 0. A reset drops
+every request in flight and every configuration packet in progress without
+an answer. Registers return to their reset values, both pointers of every
+pipe return to 0, the LFSRs reload from the SEED reset value and every
+local-table entry becomes 0 (valid clear, port 0), so ``LOCAL_READ`` returns
+0 until the entry is written. The ingress tiles and the management tile are
+reset with the engine.
 
 6.2 Clearing sweep
 ------------------
 
 After each reset the configuration unit writes zero to every address of all
-eight SRAMs, one address of both banks of every pipe per cycle, which takes
-256 cycles. An all-zero entry has its valid bit clear and correct parity.
-``cfg_in_ready`` and every ``req_ready`` stay low until the sweep has ended,
-STATUS.sweep_done is then set, and ``cfg_in_ready`` rises within 8 cycles.
-``req_ready`` rises only after CTRL.enable has been written to 1.
+eight SRAMs, one address of both banks of every pipe per cycle. The sweep
+starts in cycle ``m`` and takes 256 cycles. An all-zero entry has its valid
+bit clear and correct parity. STATUS.sweep_done and ``cfg_in_ready`` are 1
+from cycle ``m+258``. ``req_ready`` stays low until then, and rises only
+after CTRL.enable has been written to 1.
 
 6.3 Test inputs
 ---------------
 
 While ``test_mode`` is 1 the SRAM enables are held off, so scan shift cannot
-write the tables. ``test_mode`` and ``scan_en`` must be 0 in functional
-operation. The scan chains are inserted in the layout. In the RTL
+write the tables. ``test_mode`` must be 0 before ``rst_n`` rises and must
+stay 0 in functional operation, because a sweep run with ``test_mode`` at 1
+writes nothing but still sets STATUS.sweep_done. ``scan_en`` must be 0 in
+functional operation. The scan chains are inserted in the layout. In the RTL
 ``scan_out`` is 0.
 
 7. Ordering where requests meet
@@ -493,9 +519,12 @@ No-route response and a clear of STATUS.no_route     The flag stays set (section
 The base revision ignores the ``ordered`` bit. The final drop changes the
 routing of requests with ``ordered`` set, as follows, and reports ID
 0x5243_0101. An ordered flow is the set of ordered requests of one engine
-port ``i`` to one destination ``{dst_group, dst_router, dst_endpoint}``.
-Each flow keeps one exit for as long as that exit is alive, so its packets
-cannot overtake one another.
+port ``i`` with one ``cur_vc`` to one destination ``{dst_group, dst_router,
+dst_endpoint}``. Requests that differ only in ``cur_vc`` can take different
+exits, because the VC window of a global exit and the detour depend on it.
+Each flow keeps one exit for as long as that exit is alive and software
+clears the down bits by the rule of section 8.2, so its packets cannot
+overtake one another.
 
 * In another group, a slot whose port is down (section 8.2) is not usable
   for an ordered request. Only the minimal slots 0 to 3 are weighed, and
@@ -538,19 +567,26 @@ The engine keeps one down bit for each switch port in the registers
 DOWN_LO (0x09, ports 31 to 0) and DOWN_HI (0x0A, ports 63 to 32), which
 read the bits and clear each bit written with 1 (W1C). Bit ``j`` is set by
 the status of every cycle ``s`` in which ``alive[j]`` is clear, and by every
-granted lookup, in any pipe, with ``reroute`` set and ``dead_port`` equal to
-``j``. A lookup granted in cycle ``g`` sees port ``j`` as down when the bit
-was set by the status of a cycle before ``g`` or by a lookup granted before
-``g``, and no clear has taken effect since. A clear takes effect in one
-cycle of the window of section 5.5. A setting event in the cycle in which
-the clear takes effect leaves the bit set. The bits are 0 after reset.
+lookup granted in a cycle ``s``, in any pipe, with ``reroute`` set and
+``dead_port`` equal to ``j``. A lookup granted in cycle ``g`` sees port
+``j`` as down when such an event of a cycle ``s`` before ``g`` has set the
+bit and no clear of it has taken effect in a cycle after ``s`` and before
+``g``. A clear written by a ``REG_WRITE`` whose last word is accepted in
+cycle ``t`` takes effect in cycle ``t+5``, inside the window of section 5.5.
+A lookup granted in cycle ``t+5`` therefore still sees the bits that the
+clear removes, and an event of cycle ``t+5`` leaves its bit set. Reset
+clears the bits. The status of the last cycle of the internal reset,
+``m-1``, already sets them, and the status of earlier cycles does not.
 
-Unordered requests ignore the down bits. Software clears a port's bit once
-the port is alive again and the flows that moved away from it have drained,
-so that no flow returns to an exit while its earlier packets may still be
-queued on another. At bring-up every port that was not yet alive is down,
-so software clears both registers once the links are up, before ordered
-traffic starts.
+Unordered requests ignore the down bits. The engine keeps no state for each
+flow, so when a bit is cleared every ordered flow that the bit kept off the
+port moves onto it. Software therefore clears a port's bit only once the
+port is alive again and every ordered flow that the bit has kept off the
+port has drained, whether that flow moved away from the port or started
+while the bit was set. Otherwise a flow can return to the port while its
+earlier packets are still queued on another exit. At bring-up every port
+that was not yet alive is down, so software clears both registers once the
+links are up, before ordered traffic starts.
 
 9. Metal revision: no-route flag
 ================================
@@ -572,15 +608,14 @@ ends.
 
 The flag is set at the clock edge that starts the cycle in which the
 no-route response appears at its port, with ``rsp_valid`` high, so it is 1
-in that cycle. A ``REG_READ`` whose last word is accepted in cycle ``t``
-returns the STATUS fields as they stand in cycle ``t+3``. A ``REG_WRITE`` of
-STATUS whose last word is accepted in cycle ``t`` and whose data has bit 2
-set clears the flag at the edge that starts cycle ``t+4``, inside the window
-of section 5.5. A no-route response that appears at its port in cycle
-``t+4`` leaves the flag set, as for ``parity_error``. Bits 1 and 2 clear
-independently, each by its own data bit. A parity error sets
-``parity_error`` one cycle before its no-route response sets ``no_route``,
-so a clear of both can meet the one and not the other.
+in that cycle. A ``REG_WRITE`` of STATUS whose last word is accepted in
+cycle ``t`` and whose data has bit 2 set clears the flag at the edge that
+starts cycle ``t+4``, inside the window of section 5.5. A no-route response
+that appears at its port in cycle ``t+4`` leaves the flag set, as for
+``parity_error``. Bits 1 and 2 clear independently, each by its own data
+bit. A parity error sets ``parity_error`` one cycle before its no-route
+response sets ``no_route``, so a clear of both can meet the one and not the
+other.
 
 A response counts as the no-route answer by the rule that chose it, so
 while a write of ENGINE takes effect (the window of section 5.5) a response
