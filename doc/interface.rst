@@ -621,6 +621,5 @@ A response counts as the no-route answer by the rule that chose it, so
 while a write of ENGINE takes effect (the window of section 5.5) a response
 that names the new own port number may or may not set the flag.
 
-The flag is on no scan chain. Scan shift may set it; the reset that follows
-scan clears it, as it clears every register.
+The flag is on a scan chain. The reset that follows scan clears it.
 
