@@ -220,7 +220,8 @@ Check                                   Result
 
 The bench of the change (``make eco1-bench-runs``, ``eco1-range``,
 ``eco1-bench-fails``, ``eco1-mutants``, ``eco1-bench-four-state``) passed in
-the work tree and runs in CI. ``make views-eco1`` wrote the metal
+the work tree. Section 8 gives the runs of the metal revision's RTL that CI
+and its own checks make. ``make views-eco1`` wrote the metal
 revision's hand-off views, and ``make lef-pins`` found its abstract's 1,564
 pins alike with its layout's and with the base revision's. A fresh clone of
 commit 7181e58 with an empty build folder and home ran ``make eco1-layout``
@@ -449,3 +450,85 @@ Worst setup path through the change    ``cfg_in_data[1]`` to             ``relea
 Worst hold path through the change     s30 scan link, +27.0              s30 scan link, +27.8
 (FF, flow's extraction)
 =====================================  ================================  ================================
+
+8. Four-state runs and the base bench runs
+==========================================
+
+8.1 Cause
+---------
+
+Until commit 7ecf0a0 the metal revision's own checks were the base
+revision's list with the four-state reset run and its failing case filtered
+out, and nothing took their place. The final drop's list put
+``reset-x-final`` back at the same point. ``eco1-bench-four-state``, the
+metal revision's ``no_route`` run in the four-state simulator, and the final
+drop's ``final-bench-four-state`` and ``final-bench-fails`` were reached by
+no aggregate target, neither by ``make signoff`` nor by CI. The metal
+revision's bench runs took the final drop's runs that its design
+description leaves out, but not the base revision's, so ``test=tables``
+(random SRAM contents, review finding R5), ``random`` seed 9 and ``mix``
+seed 12 never ran on its RTL. No failure had been shown. Section 5 said
+that the whole bench of the change ran in CI, which was true of all but
+``eco1-bench-four-state``.
+
+8.2 Fix
+-------
+
+The three lists now share the layout checks, and each adds the four-state
+runs of its own RTL. The metal revision's reset run uses a copy of the
+locked reset bench, patched by make (``eco/no_route/reset_x.patch``), that
+reads STATUS after the requests, since the locked bench reads no register
+in which the change's flag could show. It runs with ordered traffic on
+ports ``a5a5``, as the final drop's does, and expects ``no_route`` clear.
+Its failing case takes the reset out of the flag
+(``tests/cases/reset_x/no_route_flag_without_reset.sed``). The select
+stages' four ``response_found`` registers have no reset by design, so none
+of them is a failing case.
+
+==================================  ================================  ==============================================
+Run                                 List                              Result
+==================================  ================================  ==============================================
+``reset-x-eco1``                    Metal revision, CI                16 responses by cycle 296, STATUS reads
+                                                                      ``00000001`` in cycle 302
+``reset-x-eco1-fails``              Metal revision, CI                Fails in cycle 302, ``cfg_out_data`` bit 2
+                                                                      unknown
+``eco1-bench-four-state``           Metal revision, CI                ``no_route`` run passes
+``final-bench-four-state``          Final drop, CI                    ``ordered`` run passes
+``final-bench-fails``               Final drop, CI                    Fails on the base RTL: ID reads
+                                                                      ``52430100``, hash slot of port 0 answered
+                                                                      on port 41, expected 42
+``eco1-bench-runs``                 CI                                16 runs pass in 18.9 s, ``tables`` among them
+==================================  ================================  ==============================================
+
+The reset bench's copy was also run by hand without traffic, where the
+request to a group that the sweep left unconfigured gets the no-route
+answer: STATUS read ``00000005`` and the run passed. That run is not in a
+list.
+
+8.3 Sign-off
+------------
+
+``make signoff NUM_CORES=8`` ran on commit 7ecf0a0 in the work tree, with
+the build folder rebuilt from committed files on this machine, and exited
+0 after 49 min 49 s. Later commits changed documents only.
+
+.. code-block:: text
+
+   SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rce_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks of each layout passed (``make own-checks``,
+``own-checks-final``, ``own-checks-eco1``), with each failing case failing
+as it must. The metal revision's figures are those of section 7: setup
++38.7 ps at SS and hold +6.5 ps at FF, 37,007 cells after synthesis and
+63.1 mW at TT. The layouts' SHA-256 sums, which no earlier record kept,
+begin as follows.
+
+=================  ====================  ====================  ====================
+Layout             Database              DEF                   Netlist
+=================  ====================  ====================  ====================
+Base revision      ``e918a6c2224ccb5c``  ``c73b8e1773f4b94e``  ``0695198bf990ec84``
+Final drop         ``09402b8753967fb1``  ``d9e2de201e9d8c24``  ``15d5777e58b1ec59``
+Metal revision     ``22ff38cc6bf099c2``  ``1d6af2ef608d7b7d``  ``57c097710f08fa65``
+=================  ====================  ====================  ====================

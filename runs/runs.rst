@@ -473,3 +473,15 @@ placer's final figure unless global route is named.
      - 6,023.4 / 6,660.0 / 6,660.0
      - 43.6% / 46.4% / 46.4%
      - 4.2% / 4.6% / 4.6%
+   * - ``signoff`` (all three layouts, four-state runs of each revision)
+     - 7ecf0a0, work tree, ``make signoff``
+     - GDS, three whole sign-offs: PASS, own checks pass with each revision's four-state runs
+     - +18.9 / +38.7 / +38.7 (base, final drop, metal revision; sign-off, func SS)
+     - 0
+     - +8.8 / +8.0 / +6.5 (sign-off, FF)
+     - as release 1.4
+     - 0
+     - 45,084 / 48,189 / 48,189
+     - 6,023.4 / 6,660.0 / 6,660.0
+     - not run
+     - 4.2% / 4.6% / 4.6%

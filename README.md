@@ -63,6 +63,7 @@ Revision, section 7), where release 1.3's are compared.
 | Masks of the metal change | fewer than release 1.3's 12, none outside the budget | | | 10, V1 to M6; M1 and V6 up unchanged | `make eco1-layers`, `make eco1-budget` |
 | Nets rerouted by the metal change | the change's own only | | | 77, no neighbour moved | sign-off `frozen` |
 | Scan shift through all 16 chains | every bit | 512 bits a chain | 512 bits a chain | 512 bits a chain | `make scan-shift` |
+| Control outputs after reset, four-state simulation | none unknown | none | none, ordered traffic | none, ordered traffic, STATUS read | `make reset-x`, `reset-x-final`, `reset-x-eco1` |
 
 The rule deck checks a sample of the die's 10 um windows (44 of 217 in
 each run) and leaves out the markers of rules that stock ASAP7 blocks break
@@ -80,7 +81,11 @@ check of each layout, built the views of all three and compared their
 pins, and exited 0 after 2 h 38 min (run record Releases, section 8). The
 clone had no copy of the locked limits beside it, so its `lock` checks
 were not applicable; `signoff lock` on the same commit in the work tree
-passed. The base revision and the final drop are release 1.3's layouts
+passed. On commit 7ecf0a0, whose own checks add the four-state runs of
+the final drop's and the metal revision's RTL, `make signoff` in the work
+tree rebuilt the three layouts, gave SIGNOFF PASS at every level, passed
+every own check and exited 0 after 50 minutes (run record Metal Revision,
+section 8). The base revision and the final drop are release 1.3's layouts
 bit for bit (release 1.0.1's and release 1.2's); the final drop carries
 the spare cells and the status hold ECO (run record Final Drop with Spare
 Cells), and the metal revision is the layout signed off in its run record,
@@ -91,9 +96,12 @@ fails would be listed in `tb/pending`, which holds none.
 The metal revision is made by `make eco1-layout` from the final drop's
 routed database. Its whole sign-off has the base layers, pins and outline
 frozen to the final drop's, and equivalence with the changed RTL's netlist
-and with the changed RTL, gate simulation, DRC and LVS among its passes;
-its own checks pass, and its views have the base revision's pins (run
-record Metal Revision). Its ID, 0x5243_0102, differs from the final
+and with the changed RTL, gate simulation, DRC and LVS among its passes.
+Its own checks pass, the four-state reset run of its RTL with ordered
+traffic and a STATUS read among them, and its views have the base
+revision's pins (run record Metal Revision, sections 7 and 8). Each
+revision's own checks run the layout checks on its own layout and the
+four-state runs of its own RTL. Its ID, 0x5243_0102, differs from the final
 drop's 0x5243_0101 so that software can tell the two apart (review
 finding R29).
 
@@ -194,8 +202,10 @@ and the metal revision's two layers above M4 for one net and its 1.5 ps
 of hold lost to coupling onto a clock net, both under Known weaknesses.
 
 The figures of this README come from the runs of commits 933d4e7 (base
-revision), 3d429c2 (final drop) and 1cb5a06 (metal revision), and release
-1.4's run on 7be969a, which rebuilt all three bit for bit. The CI time is
+revision), 3d429c2 (final drop) and 1cb5a06 (metal revision), release
+1.4's run on 7be969a, which rebuilt all three bit for bit, and the
+work tree's `make signoff` on 7ecf0a0, which gave the same sign-off
+figures and the four-state reset row. The CI time is
 that of commit 007b376.
 
 ## Use
@@ -205,17 +215,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (bench, coverage, mutants),
-the four-state reset run, the final drop's `ordered` and `ordered_detour`
+the four-state runs of each revision's RTL (the reset runs, the final
+drop's `ordered` run and the metal revision's `no_route` run) with their
+failing cases, the final drop's `ordered` and `ordered_detour`
 runs at `NONMIN_CANDIDATES` of 2 and 6 and the base bench runs that its
-sign-off leaves out, the metal revision's bench runs, its `no_route` run at
+sign-off leaves out, the metal revision's bench runs with every base and
+final-drop run that its design description leaves out (`tables` among
+them), its `no_route` run at
 both settings, that run on the final drop's RTL (which must fail) and its
 23 mutants, synthesis, the flow through global placement, the
 checks of the placed design against the floorplan and scan targets, the
 equivalence proof of the placed netlist and the early sign-off check. It
 runs them in four lanes side by side, each a make of its own on pinned
 threads, 15 in all: the flow and the checks that need placement on eight,
-the function checks and reset runs on two, the final drop's runs and the
-metal revision's bench runs on two, and the metal revision's other runs
+the function checks and the base reset runs on two, the other four-state
+runs, the final drop's runs and the metal revision's bench runs on two, and the metal revision's other runs
 and mutants on three. From a clean clone with an empty home folder it
 passed in 12.8 minutes on commit 007b376, with nothing else running (30.7
 minutes one check at a time on commit 7172f0c). The lanes took 8.7, 8.9,
