@@ -500,6 +500,10 @@ Run                                 List                              Result
 ``eco1-bench-runs``                 CI                                16 runs pass in 18.9 s, ``tables`` among them
 ==================================  ================================  ==============================================
 
+The results of the first five runs are from the sign-off run of section
+8.3. ``eco1-bench-runs`` ran in the work tree on commit 908e6c8, and all six
+ran again in CI (section 8.4).
+
 The reset bench's copy was also run by hand without traffic, where the
 request to a group that the sweep left unconfigured gets the no-route
 answer: STATUS read ``00000005`` and the run passed. That run is not in a
@@ -532,3 +536,18 @@ Base revision      ``e918a6c2224ccb5c``  ``c73b8e1773f4b94e``  ``0695198bf990ec8
 Final drop         ``09402b8753967fb1``  ``d9e2de201e9d8c24``  ``15d5777e58b1ec59``
 Metal revision     ``22ff38cc6bf099c2``  ``1d6af2ef608d7b7d``  ``57c097710f08fa65``
 =================  ====================  ====================  ====================
+
+8.4 CI
+------
+
+``.ci/run`` on a clean clone of commit 316b138, with an empty home folder
+and nothing else running, exited 0 after 366 s. The final drop's lane ran
+the new four-state runs and their failing cases first and then the bench
+runs, the metal revision's 16 of them in 16.3 s.
+
+.. code-block:: text
+
+   ci-final: exit 0 after 223 s on 2 threads
+   ci-function: exit 0 after 234 s on 2 threads
+   ci-flow: exit 0 after 258 s on 8 threads
+   ci-eco1: exit 0 after 364 s on 3 threads

@@ -206,7 +206,7 @@ revision), 3d429c2 (final drop) and 1cb5a06 (metal revision), release
 1.4's run on 7be969a, which rebuilt all three bit for bit, and the
 work tree's `make signoff` on 7ecf0a0, which gave the same sign-off
 figures and the four-state reset row. The CI time is
-that of commit 007b376.
+that of commit 316b138.
 
 ## Use
 
@@ -231,9 +231,9 @@ threads, 15 in all: the flow and the checks that need placement on eight,
 the function checks and the base reset runs on two, the other four-state
 runs, the final drop's runs and the metal revision's bench runs on two, and the metal revision's other runs
 and mutants on three. From a clean clone with an empty home folder it
-passed in 12.8 minutes on commit 007b376, with nothing else running (30.7
-minutes one check at a time on commit 7172f0c). The lanes took 8.7, 8.9,
-10.0 and 12.7 minutes.
+passed in 6.1 minutes on commit 316b138, with nothing else running. The
+lanes took 4.3 (flow), 3.9 (function), 3.7 (final drop) and 6.1 minutes
+(metal revision).
 
 `make final` builds the base revision's routed layout and GDS,
 `make final-layout` the final drop's, from the patched copy in the same
